@@ -183,8 +183,9 @@ happens while a sounding is busy goes to the next one.
 Resets
 ~~~~~~
 
-Both resets are asserted asynchronously and released synchronously inside
-the block. The minimum low time of each is 20 ns with both clocks running.
+Both resets are asynchronous inputs. Each is synchronized into its own
+domain, for assertion and release alike, because the scan flip-flops of the
+library have no asynchronous reset. The minimum low time of each is 20 ns with both clocks running.
 This covers three clk_mac periods of synchronizer, the clock-gate latch,
 one reset cycle of every pipeline and the FIFO clear handshake below.
 

@@ -1,0 +1,175 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through
+it: area and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the design's own
+hazards. Findings R1 to R12 come from that review and S1 to S4 from a second
+reading of the fixed plan. The SRAM access schedule, the 16-bit accumulator
+range, the 2,048-cycle sweep, the port budgets and the latency were
+recomputed and found sound. The fixes are in *Sounder plan* and
+*Sounder interface*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 30 16 6
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - R1
+     - RU edges fall inside four-tone groups, since 26, 106 and 242 are 2
+       mod 4. With two adjacent 26-tone RUs on different flat channels,
+       the mixed groups put signal into the noise total and the SNR reads
+       about 16 dB low at a true 30 dB.
+     - function
+     - The RU table holds tones. A group counts only when its four tones
+       carry one station, and each context counts its whole groups.
+     - ``+test=allocations``
+     - not run yet
+   * - R2
+     - With the HE-LTF sequence left in the tones, a flat channel gives a
+       wrong group sum and a large alternating sum, and every SNR reads
+       near 0 dB.
+     - function
+     - The FFT's output stage removes the sequence and zeroes the nulls.
+       The interface and the integration notes state it.
+     - ``+test=edges`` (flat channel, zero noise)
+     - not run yet
+   * - R3
+     - With ``rec_ready`` low, a second sounding rewrites the station table
+       under records that are still waiting, and its symbol 0 writes can
+       meet the first sounding's sweep reads.
+     - function, RTL
+     - The sounder stays busy until the last record is in the FIFO. A
+       packet or symbol that starts while busy is dropped whole and
+       flagged overrun.
+     - ``+test=stalls``, ``+test=mistimed``
+     - not run yet
+   * - R4
+     - A register behind a closed clock gate never sees the synchronous
+       reset, so an output-valid flop that starts at 1 pushes garbage
+       records and SRAM enables keep random values.
+     - sign-off
+     - Every clock gate opens on its enable, the synchronized reset and
+       scan_en. The minimum reset length counts the gate latch.
+     - ``+test=resets``, gatesim from random and all-ones starts,
+       four-state run, scan shift run followed by both resets
+     - not run yet
+   * - R5
+     - A reset of one domain in mid-delivery hands the MAC the tail of a
+       sounding, or leaves it waiting for records that never come.
+     - interface, RTL
+     - Records carry a last bit and a sounding number. A reset voids the
+       sounding in flight and none of its remaining records is sent.
+     - ``+test=rst``, ``+test=macrst``, ``+test=resets``,
+       ``+test=crossing``, ``+test=first_cycle``
+     - not run yet
+   * - R6
+     - A truncated or malformed packet, a station without an RU, or equal
+       tones in every group give plausible but wrong records, and log2 of
+       zero has no answer.
+     - interface
+     - Records carry a status. A zero detect precedes each log2 with a
+       stated saturated SNR. The packet checks are specified and a failed
+       packet gives a malformed record.
+     - ``+test=malformed``, ``+test=mistimed``, ``+test=edges``
+     - not run yet
+   * - R7
+     - A 30.5 um centre column carried about 18,000 cells, 72% at the
+       floorplan and about 95% after scan and repair, while the end slices
+       sat at 14%.
+     - floorplan
+     - Running sums stay at the array and flush to contexts spread over the
+       slices. The RU map and decoder move to the north band next to the
+       centre. Every region is held to about 55%.
+     - floorplan check (area per region), global-route congestion on the
+       first full run
+     - not run yet
+   * - R8
+     - Stock macro row halos leave 4 um of rows in an 8 um channel, about
+       158 um2 for 155 um2 of registers and adders. The planned tap script
+       assumed a tap rule that ASAP7 does not have.
+     - floorplan
+     - Channel rows run from macro edge to macro edge. The stock endcap
+       taps are used and no own tap script.
+     - floorplan check (channel rows, taps), tap rule of
+       ``signoff run --early``
+     - not run yet
+   * - R9
+     - The 52% starting utilization was measured by no tool. Sign-off's
+       utilisation_pct counts macros and read 77.6%, and
+       CORE_UTILIZATION = 52 would have built a 439 x 73 um core.
+     - floorplan
+     - Utilization is scan-netlist cell area over the rows left after
+       macros, halos and blockages. The core is set by area, and the check
+       prints both figures.
+     - floorplan check, seen to fail on a wrong outline
+     - not run yet
+   * - R10
+     - ``fakeram_256x64`` charges 1.345 pJ per clock edge plus 129 uW of
+       leakage, about 2.8 mW per SRAM whether accessed or not. With 1.8 mW
+       added, sixteen take 74 mW against the 29 mW the grid was sized on.
+     - power, IR
+     - Each SRAM clock is gated by its enable. The grid is sized for
+       Liberty power plus 1.8 mW per SRAM.
+     - ``signoff run signoff/sounder.toml --only power,ir`` on the
+       workload, before and after gating
+     - not run yet
+   * - R11
+     - The station table was 500 cells per context in one row of the
+       budget and 700 in the next, and the registers listed came to about
+       8,700 flops against 7,900 stated.
+     - budget
+     - One per-context figure with its flops, register widths per unit,
+       and the outline derived from the synthesized scan netlist.
+     - yosys stat per module at the first synthesis, STATIONS = 16 and 20
+     - not run yet
+   * - R12
+     - An SRAM clock 40 ps early at the slow corner is about 23 ps early at
+       the fast corner, which leaves +2 to +6 ps of hold at the SRAM inputs
+       against 50 ps of hold and 8 ps of uncertainty.
+     - hold
+     - The offset is planned at the fast corner, at least 25 ps, and hold
+       buffers take the rest.
+     - first clock-tree run (hold to the SRAM pins at the fast corner)
+     - not run yet
+   * - S1
+     - A PPDU that is missing or cut short leaves the sounder waiting in
+       armed or receive, or lets the next PPDU's symbols finish the old
+       sounding.
+     - function
+     - A packet in armed or receive abandons the old sounding, flagged
+       overrun, and is parsed normally.
+     - ``+test=mistimed``
+     - not run yet
+   * - S2
+     - After rst_n alone the sounding number restarts at 0, so the MAC can
+       join the records of a voided sounding to the next sounding that
+       carries the same number.
+     - interface
+     - Records carry a first-of-sounding bit. A record with first = 1
+       discards any sounding that has not reached its last record.
+     - ``+test=rst``, ``+test=resets``
+     - not run yet
+   * - S3
+     - A failed configuration packet may give no record at all, and its
+       symbols mark the next good sounding as overrun.
+     - function, interface
+     - A failed packet gives exactly one malformed record with first and
+       last set, from the reject state. Quiet idle then drops that
+       packet's symbols without overrun.
+     - ``+test=malformed``
+     - not run yet
+   * - S4
+     - Clearing the FIFO by rst_n alone leaves the clk_mac read pointer as
+       it was, so an old record can still reach the MAC.
+     - interface, RTL
+     - The write side is held until the clk_mac side has cleared its read
+       pointer, blocks reads and acknowledges. A record already in the
+       record port stays valid.
+     - ``+test=rst``, ``+test=crossing``
+     - not run yet
