@@ -211,7 +211,9 @@ mac_rst_n alone
   that completes before then is a normal transfer.
 * Records in the record FIFO are discarded.
 * If the sounder is busy, the sounding is void: the clk side sends none of
-  its remaining records and returns to quiet idle. In every other state the
+  its remaining records, and returns to quiet idle when its sweep has ended
+  (at most 2,200 clk cycles after the last tone). Packets that start before
+  then meet the busy state. In every other state the
   clk side goes on, and the sounding that is in progress is reported
   normally once the clk_mac side is out of reset.
 * ``rec_ready`` is ignored while the clk_mac domain is in reset.

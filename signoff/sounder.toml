@@ -1,0 +1,54 @@
+include = "signoff/sounder.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/asap7/sounder/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/sounder/base/6_final.odb"
+gds = "build/flow/results/asap7/sounder/base/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after floorplan and stitched into chains after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "mac_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each into its own domain's reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "mac_rst_n"]
+modes = ["shift"]
+reason = "in shift mode scan_en holds both synchronized resets inactive, and the synchronizer flops only shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.write_gray", "u_fifo.read_gray", "u_fifo.read_open", "u_fifo.clear_idle"]
+reason = "Gray pointers of the record FIFO and the flags of its clear handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mac_reset.stages"]
+reason = "the clk_mac reset, seen by the clk side of the record FIFO"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.memory"]
+reason = "FIFO words, read only behind the synchronized write pointer"
