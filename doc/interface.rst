@@ -210,10 +210,9 @@ mac_rst_n alone
   mac_rst_n falls, and stays low until records are sent again. A transfer
   that completes before then is a normal transfer.
 * Records in the record FIFO are discarded.
-* If the sounder is busy, the sounding is void: the clk side sends none of
-  its remaining records, and returns to quiet idle when its sweep has ended
-  (at most 2,200 clk cycles after the last tone). Packets that start before
-  then meet the busy state. In every other state the
+* If the sounder is busy, the sounding is void: the clk side stops its
+  sweep, sends none of its remaining records and returns to quiet idle
+  within 40 clk cycles after mac_rst_n falls. In every other state the
   clk side goes on, and the sounding that is in progress is reported
   normally once the clk_mac side is out of reset.
 * ``rec_ready`` is ignored while the clk_mac domain is in reset.

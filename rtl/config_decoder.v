@@ -45,7 +45,6 @@ module config_decoder #(
   reg  [6:0] word_index;                // words taken, header included
   reg  [5:0] unit_index;
   reg  [1:0] threshold_index;
-  reg  [6:0] stations_end;              // last station word
   reg  [6:0] units_end;                 // last RU word
   reg  [6:0] thresholds_end;            // last threshold word
   reg  [1:0] n_ltf;
@@ -54,7 +53,7 @@ module config_decoder #(
 
   wire header = cfg_valid & cfg_start;
   wire body = cfg_valid & ~cfg_start & parsing;
-  wire is_station = word_index <= stations_end;
+  wire is_station = word_index <= {2'b00, stations};
   wire is_unit = ~is_station & (word_index <= units_end);
   wire is_threshold = ~is_station & ~is_unit & (word_index <= thresholds_end);
   wire is_check = ~is_station & ~is_unit & ~is_threshold;
@@ -104,7 +103,6 @@ module config_decoder #(
     n_ltf <= word_n_ltf;
     stations <= word_stations;
     units <= word_units;
-    stations_end <= {2'b00, word_stations};
     units_end <= {2'b00, word_stations} + {1'b0, word_units};
     thresholds_end <= {2'b00, word_stations} + {1'b0, word_units} + 7'd3;
   end
@@ -195,8 +193,7 @@ module config_decoder #(
   end
 
   // THRESHOLDS
-  // thr[m] sits at thr_flat[8m-1:8m-8]; T2 carries thr[13] alone.
-  wire [2:0] threshold_clk;
+  wire [2:0]  threshold_clk;
   reg  [47:0] threshold_low;
   reg  [47:0] threshold_mid;
   reg  [7:0]  threshold_high;

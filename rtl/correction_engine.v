@@ -26,7 +26,7 @@ module correction_engine #(
   input  wire [41:0]  rd_power3,
   output reg          wr_valid,
   output reg  [31:0]  wr_data,
-  input  wire         wr_ready,            // room for every record in flight
+  input  wire         wr_ready,           // room for every record in flight
   output reg          report_done,
   output reg          report_void,
   output reg          reject_done
@@ -223,10 +223,9 @@ module correction_engine #(
   wire [43:0] groups_wide = {34'd0, rd_groups};
   wire [43:0] noise_wide = {17'd0, rd_noise};
   wire [43:0] noise_lead = leading_one(noise_wide);
+  wire [9:0]  groups_log = log_value(groups_wide, leading_one(groups_wide));
 
   reg  [5:0]  nss_log;
-
-  wire [9:0]  groups_log = log_value(groups_wide, leading_one(groups_wide));
 
   always @(*) begin
     case (rd_nss)

@@ -65,13 +65,8 @@ module despreader (
   // control registers of the four slices into one far from three of them.
   (* keep *)
   always @(posedge channel_clk) begin
-    if (rst) begin
-      ram_ce <= 2'b00;
-      ram_we <= 2'b00;
-    end else begin
-      ram_ce <= group_read | sweep_read | write_back;
-      ram_we <= write_back;
-    end
+    ram_ce <= group_read | sweep_read | write_back;
+    ram_we <= write_back;
   end
 
   (* keep *)
@@ -91,13 +86,8 @@ module despreader (
   // PIPELINE CONTROL
   (* keep *)
   always @(posedge channel_clk) begin
-    if (rst) begin
-      group_stage <= 3'b000;
-      sweep_stage <= 3'b000;
-    end else begin
-      group_stage <= {group_stage[2:1], group_valid};
-      sweep_stage <= {sweep_stage[2:1], sweep_valid};
-    end
+    group_stage <= {group_stage[2:1], group_valid};
+    sweep_stage <= {sweep_stage[2:1], sweep_valid};
   end
 
   (* keep *)

@@ -1,7 +1,6 @@
 // Four-tone group sum and alternating-sign noise magnitude of one receive chain.
 module group_sum (
   input  wire        clk,
-  input  wire        rst,
   input  wire        tone_valid,
   input  wire [10:0] tone_index,
   input  wire [1:0]  tone_symbol,
@@ -70,12 +69,8 @@ module group_sum (
   // Kept apart per chain: flat synthesis would otherwise merge the equal
   // control registers of the four slices into one far from three of them.
   (* keep *)
-  always @(posedge clk) begin
-    if (rst)
-      group_valid <= 1'b0;
-    else
-      group_valid <= group_end;
-  end
+  always @(posedge clk)
+    group_valid <= group_end;
 
   (* keep *)
   always @(posedge clk) begin

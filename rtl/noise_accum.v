@@ -71,12 +71,8 @@ module noise_accum #(
     end
   end
 
-  always @(posedge clk) begin
-    if (rst)
-      strobe_delay <= {TOTAL_DELAY{1'b0}};
-    else
-      strobe_delay <= {strobe_delay[TOTAL_DELAY-2:0], decision_strobe};
-  end
+  always @(posedge clk)
+    strobe_delay <= {strobe_delay[TOTAL_DELAY-2:0], decision_strobe};
 
   // NOISE TOTAL
   reg [55:0] gather_near;
@@ -127,13 +123,8 @@ module noise_accum #(
   end
 
   always @(posedge clk) begin
-    if (rst) begin
-      upd_valid <= 1'b0;
-      ctx_clear <= 1'b0;
-    end else begin
-      upd_valid <= apply & (change_flush | decision_last & next_active);
-      ctx_clear <= apply & decision_opening;
-    end
+    upd_valid <= apply & (change_flush | (decision_last & next_active));
+    ctx_clear <= apply & decision_opening;
   end
 
   always @(posedge clk) begin

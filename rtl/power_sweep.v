@@ -60,12 +60,8 @@ module power_sweep #(
   generate
     for (chain = 0; chain < 4; chain = chain + 1) begin : repeater
       (* keep *)
-      always @(posedge clk) begin
-        if (rst)
-          request_valid[chain] <= 1'b0;
-        else
-          request_valid[chain] <= running;
-      end
+      always @(posedge clk)
+        request_valid[chain] <= running;
 
       (* keep *)
       always @(posedge clk) begin
@@ -149,7 +145,7 @@ module power_sweep #(
   assign open_range = decision_whole & ~same_range;
 
   always @(posedge clk) begin
-    if (sweep_start) begin
+    if (rst | sweep_start) begin
       window_add <= 1'b0;
       window_restart <= 1'b0;
       window_flush <= 1'b0;
@@ -222,13 +218,8 @@ module power_sweep #(
   end
 
   always @(posedge clk) begin
-    if (rst) begin
-      upd_valid <= 1'b0;
-      sweep_done <= 1'b0;
-    end else begin
-      upd_valid <= sweep_live & ~sweep_abort & window_flush & window_end;
-      sweep_done <= sweep_live & (finish | sweep_abort);
-    end
+    upd_valid <= sweep_live & ~sweep_abort & window_flush & window_end;
+    sweep_done <= sweep_live & (finish | sweep_abort);
   end
 
   // ARRAY CLOCK GATE

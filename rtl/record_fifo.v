@@ -6,6 +6,7 @@ module record_fifo #(
   input  wire        rst,
   input  wire        clk_mac,
   input  wire        mac_rst,
+  input  wire        scan_en,
   input  wire        wr_valid,
   input  wire [31:0] wr_data,
   output reg         wr_ready,
@@ -89,10 +90,10 @@ module record_fifo #(
   end
 
   // WRITE SIDE
-  reg  [4:0]  write_binary;
-  reg  [31:0] memory [0:15];
-  wire [4:0]  write_next = write_binary + 5'd1;
-  wire [4:0]  count = write_binary - gray_to_binary(read_gray_clk);
+  reg  [4:0]   write_binary;
+  wire [511:0] memory;
+  wire [4:0]   write_next = write_binary + 5'd1;
+  wire [4:0]   count = write_binary - gray_to_binary(read_gray_clk);
 
   always @(posedge clk) begin
     if (clear_acknowledged) begin
@@ -104,10 +105,30 @@ module record_fifo #(
     end
   end
 
-  always @(posedge clk) begin
-    if (write)
-      memory[write_binary[3:0]] <= wr_data;
-  end
+  // Each word has its own clock gate, so the words take wr_data with no
+  // hold multiplexer. These gates must not open on rst, because the clk_mac
+  // side may still read the words until it has seen the clear request.
+  genvar w;
+  generate
+    for (w = 0; w < 16; w = w + 1) begin : word
+      wire word_clk;
+
+      clock_gate u_gate (
+        .clk       (clk),
+        .enable    (write & (write_binary[3:0] == w)),
+        .rst       (1'b0),
+        .scan_en   (scan_en),
+        .gated_clk (word_clk)
+      );
+
+      reg [31:0] data;
+
+      always @(posedge word_clk)
+        data <= wr_data;
+
+      assign memory[32*w +: 32] = data;
+    end
+  endgenerate
 
   always @(posedge clk) begin
     if (rst)
@@ -141,6 +162,6 @@ module record_fifo #(
   end
 
   assign rd_valid = clear_idle_mac & read_open & (write_gray_mac != read_gray);
-  assign rd_data = memory[read_binary[3:0]];
+  assign rd_data = memory[32*read_binary[3:0] +: 32];
 
 endmodule

@@ -184,13 +184,11 @@ module ru_map #(
       reg [5*LAT_TAG-6:0] station_delay;
 
       always @(posedge clk) begin
-        if (rst) begin
+        if (rst)
           valid_delay <= {(LAT_TAG-1){1'b0}};
-          hit_delay <= {(LAT_TAG-1){1'b0}};
-        end else begin
+        else
           valid_delay <= {valid_delay[LAT_TAG-3:0], valid_1};
-          hit_delay <= {hit_delay[LAT_TAG-3:0], hit};
-        end
+        hit_delay <= {hit_delay[LAT_TAG-3:0], hit};
         station_delay <= {station_delay[5*LAT_TAG-11:0], station};
       end
 

@@ -205,7 +205,6 @@ module sounder #(
 
       group_sum u_group_sum (
         .clk          (clk),
-        .rst          (rst),
         .tone_valid   (lane_valid[c]),
         .tone_index   (lane_index[11*c+10:11*c]),
         .tone_symbol  (lane_symbol[2*c+1:2*c]),
@@ -447,6 +446,7 @@ module sounder #(
     .rst              (rst),
     .clk_mac          (clk_mac),
     .mac_rst          (mac_rst),
+    .scan_en          (scan_en),
     .wr_valid         (wr_valid),
     .wr_data          (wr_data),
     .wr_ready         (wr_ready),

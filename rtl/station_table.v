@@ -123,7 +123,6 @@ module station_table #(
   reg  [WIDTH-1:0]          slice_data [0:3];
   reg  [WIDTH-1:0]          read_data;
   integer s;
-
   integer member;
 
   always @(*) begin

@@ -170,13 +170,8 @@ module tone_ingress (
   assign cfg_cut = cut;
 
   // SOUNDING EVENTS
-  always @(posedge clk) begin
-    if (rst) begin
-      reject_request <= 1'b0;
-    end else begin
-      reject_request <= cut | (verdict & ~cfg_ok);
-    end
-  end
+  always @(posedge clk)
+    reject_request <= cut | (verdict & ~cfg_ok);
 
   // The sweep waits until the last read-modify-write of every chain has written.
   always @(posedge clk)
@@ -193,15 +188,12 @@ module tone_ingress (
     else
       sweep_abort <= in_busy & ~report_done & (sweep_abort | mac_in_reset);
   end
+
   assign sounding_busy = in_busy;
 
   // TONE STREAM
-  always @(posedge clk) begin
-    if (rst)
-      stream_valid <= 1'b0;
-    else
-      stream_valid <= start_symbol | next_tone;
-  end
+  always @(posedge clk)
+    stream_valid <= start_symbol | next_tone;
 
   always @(posedge clk) begin
     stream_index <= start_symbol ? 11'd0 : tone_count[10:0];
@@ -215,12 +207,8 @@ module tone_ingress (
   generate
     for (chain = 0; chain < 4; chain = chain + 1) begin : repeater
       (* keep *)
-      always @(posedge clk) begin
-        if (rst)
-          lane_valid[chain] <= 1'b0;
-        else
-          lane_valid[chain] <= stream_valid;
-      end
+      always @(posedge clk)
+        lane_valid[chain] <= stream_valid;
 
       (* keep *)
       always @(posedge clk) begin
