@@ -78,6 +78,73 @@ class CancelledStream:
         return (in_phase, quadrature)
 
 
+class LargeQuadrature:
+    """Four symbols signed by P-matrix row 0, so that only stream 0 is nonzero, with
+    the chain 0 Q group sums ramping between 4,100 and 8,172 from group to group.
+    The other lanes stay small, so chain 0 Q carries nearly all of the power."""
+
+    def __init__(self):
+        self.sigma = 0.0
+
+    @staticmethod
+    def base(group):
+        return 1025 + (59 * group) % 1019
+
+    def tone(self, symbol, tone, chain, streams):
+        group = tone // 4
+        sign = 1 if tone % 2 == 0 else -1
+        if chain == 0:
+            base = self.base(group)
+            in_phase, quadrature = sign * 3, base + sign * (1 + group % 3)
+        else:
+            in_phase, quadrature = 2 * chain + sign * (1 + chain), -chain + sign * 2
+        return (P_MATRIX[0][symbol] * in_phase, P_MATRIX[0][symbol] * quadrature)
+
+
+class LoudNoise:
+    """Stream 0 signal plus a large part of alternating sign within each group,
+    which puts the noise total of a 484-tone RU between 2^23 and 2^24."""
+
+    def __init__(self):
+        self.sigma = 0.0
+
+    def tone(self, symbol, tone, chain, streams):
+        group = tone // 4
+        signal = 200 + (17 * group + 5 * chain) % 300
+        spread = 600 + (29 * group + 11 * chain) % 400
+        sign = 1 if tone % 2 == 0 else -1
+        return (P_MATRIX[0][symbol] * signal + sign * spread, -P_MATRIX[0][symbol] * signal + sign * spread)
+
+
+class LastGroup:
+    """Stream 3 on chain 2 in the last group (tones 2,044 to 2,047) and silence elsewhere."""
+
+    def __init__(self):
+        self.sigma = 0.0
+
+    def tone(self, symbol, tone, chain, streams):
+        if tone < 2044 or chain != 2:
+            return (0, 0)
+        sign = 1 if tone % 2 == 0 else -1
+        return (P_MATRIX[3][symbol] * 900 + sign * 3, -P_MATRIX[3][symbol] * 700 + sign * 2)
+
+
+class SmallInPhase:
+    """Two symbols on chain 1 I alone, whose estimates lie between 130 and 199,
+    so that bit 7 is set and bit 6 mostly clear. The other lanes are zero."""
+
+    def __init__(self):
+        self.sigma = 0.0
+
+    def tone(self, symbol, tone, chain, streams):
+        if chain != 1:
+            return (0, 0)
+        group = tone // 4
+        group_sum = 150 + (37 * group) % 30 if symbol == 0 else (53 * group) % 41 - 20
+        share, extra = divmod(group_sum, 4)
+        return (share + int(tone % 4 < extra), 0)
+
+
 # CASES
 def case_workload(stimulus):
     random_source = stimulus.random_source
@@ -167,7 +234,9 @@ def case_allocations(stimulus):
     configuration = build_configuration(1, stations, allocation, THRESHOLDS)
     links = {station: Link.constant(random_source, 200 + 20 * station, sigma=3.0 + station, streams=1)
              for station in range(16)}
-    stimulus.sounding(configuration, links)
+
+    # gaps ahead of RU words 17 and 19, where the RU word count has bit 4 set
+    stimulus.sounding(configuration, links, packet_gaps=(34, 36))
     stimulus.barrier()
 
     # 996+484 MRU beside smaller RUs
@@ -203,7 +272,7 @@ def case_allocations(stimulus):
 
     # station 7 is hot enough that some tones saturate at 12 bits
     links[7] = Link.multipath(random_source, 1500, sigma=20.0, streams=1)
-    stimulus.sounding(configuration, links)
+    stimulus.sounding(configuration, links, packet_gaps=(33, 40, 47))
     stimulus.barrier()
 
 
@@ -261,6 +330,43 @@ def case_edges(stimulus):
     require(results[1].snr == 0 and results[1].correction == 255 and results[1].mcs == 0, "cancelled stream")
     passed = [sum(result.snr >= threshold for threshold in UNORDERED_THRESHOLDS) for result in results[2:]]
     require(passed != [result.mcs for result in results[2:]], "unordered thresholds decide nothing")
+
+    # Large stream 0 estimates on chain 0 Q, gaps inside the groups of station
+    # 1, a noise total in [2^23, 2^24) and power in the last group alone
+    allocation = [(0, unit_ranges(52, 0, 0)), (1, unit_ranges(106, 1, 0)), (2, unit_ranges(484, 1)),
+                  (3, [(2020, 2047)])]
+    stations = [(100, 1), (110, 1), (105, 1), (100, 4)]
+    configuration = build_configuration(4, stations, allocation, THRESHOLDS)
+    links = {0: LargeQuadrature(), 1: Link.multipath(random_source, 250, sigma=8.0, streams=1), 2: LoudNoise(),
+             3: LastGroup()}
+    stimulus.sounding(configuration, links, tone_gaps=(257, 262, 267, 301, 306, 311, 345, 350, 355))
+    stimulus.barrier()
+    sounding = last_sounding(stimulus)
+    results = sounding.results
+    require(0 < results[0].snr < 255 and 0 < results[1].snr < 255, "stations of the gap sounding")
+    require(1 << 23 <= sounding.sums[2].noise < 1 << 24, "noise total of the loud station")
+    require(sounding.sums[3].power == [0, 0, 0, sum(sounding.sums[3].power)] and results[3].snr > 0,
+            "power in the last group")
+
+    # every cross product of bit 12 of a squarer with another bit of its upper seven
+    upper = [16 * LargeQuadrature.base(group) >> 8 for group in range(4, 16)]
+    require(all(any(value >> 4 & value >> bit & 1 for value in upper) for bit in (0, 1, 2, 3, 5, 6)),
+            "large estimates")
+
+    # Station 3 has no RU, while entry 3 of the table still holds the last
+    # group from the sounding above. Station 8 owns two ranges with stream 1
+    # power above 2^31, and station 1 has weak power on chain 1 I alone.
+    allocation = [(8, unit_ranges(106, 0, 0)), (1, unit_ranges(106, 0, 1)), (8, unit_ranges(242, 1))]
+    stations = [(100 + 3 * index, 2 if index in (1, 8) else 1) for index in range(9)]
+    configuration = build_configuration(2, stations, allocation, THRESHOLDS)
+    links = {1: SmallInPhase(), 8: Link.constant(random_source, 600, sigma=6.0, streams=2)}
+    stimulus.sounding(configuration, links)
+    stimulus.barrier()
+    sounding = last_sounding(stimulus)
+    results = sounding.results
+    require(results[3].status == STATUS_NO_GROUPS, "station without RU beside a stale entry")
+    require(1 << 31 <= sounding.sums[8].power[1] < 1 << 35, "stream 1 power of station 8")
+    require(1 << 17 <= sounding.sums[1].power[1] < 1 << 21 and 0 < results[1].snr < 255, "weak station")
 
 
 def small_configuration(symbols=1, stations=2, seed_block=0, thresholds=THRESHOLDS):

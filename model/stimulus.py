@@ -213,22 +213,25 @@ class Stimulus:
                 self.gap(garbage_gaps)
             self.config_word(int(position == 0), word)
 
-    def tones(self, symbol_words, start=0, stop=SYMBOL_TONES, first_word=True):
+    def tones(self, symbol_words, start=0, stop=SYMBOL_TONES, first_word=True, gaps=()):
+        """gaps: tone numbers that are preceded by one cycle with tone_valid low and garbage on the bus."""
         for tone in range(start, stop):
+            if tone in gaps:
+                self.gap(True)
             self.word(int(tone == 0 and first_word), 0, symbol_words[tone])
 
-    def symbols(self, symbols, symbol_marks=False, latency_mark=False):
+    def symbols(self, symbols, symbol_marks=False, latency_mark=False, gaps=()):
         for index, words in enumerate(symbols):
             if symbol_marks:
                 self.mark(2)
-            self.tones(words, 0, SYMBOL_TONES - 1)
+            self.tones(words, 0, SYMBOL_TONES - 1, gaps=gaps)
             if latency_mark and index == len(symbols) - 1:
                 self.mark(1)
-            self.tones(words, SYMBOL_TONES - 1, SYMBOL_TONES)
+            self.tones(words, SYMBOL_TONES - 1, SYMBOL_TONES, gaps=gaps)
 
-    def sounding(self, configuration, links, marks=False, filler=True):
+    def sounding(self, configuration, links, marks=False, filler=True, packet_gaps=(), tone_gaps=()):
         packet = Packet.from_configuration(configuration)
         if filler:
             packet.filler = [self.random_source.integer(0, (1 << 48) - 1) for _ in range(len(packet.words()))]
-        self.packet(packet.words())
-        self.symbols(synthesize(configuration, links, self.random_source), marks, marks)
+        self.packet(packet.words(), gaps=packet_gaps, garbage_gaps=True)
+        self.symbols(synthesize(configuration, links, self.random_source), marks, marks, gaps=tone_gaps)
