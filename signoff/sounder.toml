@@ -1,9 +1,14 @@
 include = "signoff/sounder.limits.toml"
 design = "design.json"
 
+# The stage is 6_final for sign-off. Earlier databases serve a partial run
+# with -D stage=3_place.
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/results/asap7/sounder/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/sounder/base/6_final.odb"
+odb = "build/flow/results/asap7/sounder/base/$stage.odb"
 gds = "build/flow/results/asap7/sounder/base/6_final.gds"
 
 [[macro]]
@@ -33,15 +38,9 @@ modes = ["func"]
 reason = "asynchronous reset pins, each into its own domain's reset synchronizer"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "mac_rst_n"]
-modes = ["shift"]
-reason = "in shift mode scan_en holds both synchronized resets inactive, and the synchronizer flops only shift"
-
-[[crossing]]
 scheme = "synchroniser"
-from = ["u_fifo.write_gray", "u_fifo.read_gray", "u_fifo.read_open", "u_fifo.clear_idle"]
-reason = "Gray pointers of the record FIFO and the flags of its clear handshake"
+from = ["u_fifo.write_gray", "u_fifo.read_gray", "u_fifo.read_binary[4]", "u_fifo.read_open", "u_fifo.clear_idle"]
+reason = "Gray pointers of the record FIFO and the flags of its clear handshake; synthesis merges the top Gray bit of the read pointer with the equal top bit of its binary count"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -50,5 +49,5 @@ reason = "the clk_mac reset, seen by the clk side of the record FIFO"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_fifo.memory"]
+from = ["u_fifo.word*.data"]
 reason = "FIFO words, read only behind the synchronized write pointer"

@@ -1,0 +1,140 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := place
+
+PYTHON  ?= $(or $(PYTHON_EXE),python3)
+STAMP    = $(PYTHON) scripts/stamp.py
+RUN_DIR  = build/flow
+RESULTS  = $(RUN_DIR)/results/asap7/sounder/base
+REPORTS  = $(RUN_DIR)/reports/asap7/sounder/base
+STAMPS   = $(RUN_DIR)/stamps
+TECH_DIR = build/tech/asap7
+
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DONT_USE  := $(shell cat flow/cells/dont_use.txt)
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(RUN_DIR) \
+	SOUNDER_ROOT=$(CURDIR) NUM_CORES=8 \
+	RTL_FILES="$(RTL_FILES)" DONT_USE_CELLS="$(DONT_USE)"
+
+# Runs a stage when the content of its inputs differs from its last run.
+# $(1) stage, $(2) inputs, $(3) commands
+define stage
+	@if $(STAMP) check $(STAMPS)/$(1) "$(DONT_USE) $(RTL_FILES)" $(2); then \
+	  echo "$(1): inputs unchanged"; \
+	else \
+	  rm -f $(STAMPS)/$(1); \
+	  $(3); \
+	  $(STAMP) write $(STAMPS)/$(1) "$(DONT_USE) $(RTL_FILES)" $(2); \
+	fi
+endef
+
+.PHONY: tech synth floorplan place global-place check-cells check-cells-bad check-floorplan check-floorplan-bad \
+	check-flow check-flow-bad early cts route final clean-flow
+
+# TECHNOLOGY
+# Later stages follow the generated files, not the generator.
+TECH_FILES = $(addprefix $(TECH_DIR)/,config.mk setRC.tcl fastroute.tcl make_tracks.tcl)
+
+tech:
+	$(call stage,tech,flow/make_tech.sh $(FLOW_HOME)/platforms/asap7/config.mk \
+	  $(FLOW_HOME)/platforms/asap7/setRC.tcl $(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl, \
+	  bash flow/make_tech.sh $(TECH_DIR))
+
+# SYNTHESIS
+SYNTH_INPUTS = $(TECH_FILES) $(RTL_FILES) flow/config.mk flow/cells scripts/module_stat.tcl
+
+synth: tech
+	$(call stage,synth,$(SYNTH_INPUTS), \
+	  $(ORFS) do-yosys-canonicalize do-yosys do-1_synth && \
+	  STAT_LIBS="$$(ls $(TECH_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_*) $(TECH_DIR)/lib/NLDM/fakeram_256x64.lib" \
+	  RTL_FILES="$(RTL_FILES)" DONT_USE_CELLS="$(DONT_USE)" STAT_REPORT=$(REPORTS)/synth_modules.txt \
+	    yosys -q -c scripts/module_stat.tcl > $(RUN_DIR)/logs/module_stat.log 2>&1 && \
+	  $(PYTHON) scripts/check_cells.py $(RESULTS)/1_2_yosys.v)
+
+# FLOORPLAN
+FLOORPLAN_INPUTS = $(TECH_FILES) $(RESULTS)/1_2_yosys.v flow/config.mk flow/floorplan.mk flow/floorplan.tcl flow/sram_map.tcl \
+	flow/scan_swap.tcl flow/pdn.tcl constraints
+
+# The constraints enter the database here, so that a change to them alone
+# does not repeat synthesis.
+floorplan: synth
+	$(call stage,floorplan,$(FLOORPLAN_INPUTS), \
+	  cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc && \
+	  $(ORFS) do-1_synth do-floorplan)
+
+# PLACEMENT
+PLACE_INPUTS = $(RESULTS)/2_floorplan.odb flow/config.mk flow/place.mk flow/scan_stitch.tcl flow/trace.tcl flow/post_place.tcl \
+	scripts/check_flow.tcl
+
+place: floorplan
+	$(call stage,place,$(PLACE_INPUTS), \
+	  $(ORFS) do-place && \
+	  $(PYTHON) scripts/check_cells.py $(RESULTS)/3_place.odb && \
+	  $(MAKE) --no-print-directory check-flow)
+
+# Global placement only, for CI: the same steps and checks, without
+# resizing and detailed placement.
+global-place: floorplan
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	PLACED_DB=$(RESULTS)/3_3_place_gp.odb SDC=constraints/func.sdc TECH_DIR=$(TECH_DIR) \
+	  openroad -no_splash -exit scripts/check_flow.tcl
+
+# CHECKS
+check-cells:
+	$(PYTHON) scripts/check_cells.py $(RESULTS)/1_2_yosys.v
+	$(PYTHON) scripts/check_cells.py $(RESULTS)/3_place.odb
+
+check-cells-bad:
+	scripts/expect_fail.sh check-cells-bad 'dont-use list' 'SLVT share' -- \
+	  $(PYTHON) scripts/check_cells.py tests/cases/cells_bad.v
+
+CHECK_FLOORPLAN = env TECH_DIR=$(TECH_DIR) FLOW_DIR=flow openroad -no_splash -exit scripts/check_floorplan.tcl
+
+check-floorplan:
+	STAGE=floorplan DB=$(RESULTS)/2_floorplan.odb $(CHECK_FLOORPLAN)
+	STAGE=placed DB=$(RESULTS)/3_place.odb $(CHECK_FLOORPLAN)
+
+BAD_DB = $(RUN_DIR)/bad/placed_bad.odb
+
+$(BAD_DB): $(RESULTS)/3_place.odb tests/cases/damage_layout.tcl
+	mkdir -p $(dir $@)
+	PLACED_DB=$< BAD_DB=$@ openroad -no_splash -exit tests/cases/damage_layout.tcl > $(RUN_DIR)/bad/damage.log 2>&1
+
+check-floorplan-bad: $(BAD_DB)
+	STAGE=placed DB=$(BAD_DB) scripts/expect_fail.sh check-floorplan-bad \
+	  'is R0, expected MY' 'tone_data\[0\] is on the south edge' 'does not reach scan_out' 'overlaps' -- \
+	  $(CHECK_FLOORPLAN)
+
+check-flow:
+	PLACED_DB=$(RESULTS)/3_place.odb SDC=constraints/func.sdc TECH_DIR=$(TECH_DIR) \
+	  openroad -no_splash -exit scripts/check_flow.tcl
+
+check-flow-bad: $(BAD_DB)
+	PLACED_DB=$(RESULTS)/3_place.odb SDC=tests/cases/flow_bad.sdc TECH_DIR=$(TECH_DIR) \
+	  scripts/expect_fail.sh check-flow-bad 'matches nothing' 'unconstrained' -- \
+	  openroad -no_splash -exit scripts/check_flow.tcl
+	PLACED_DB=$(BAD_DB) SDC=constraints/func.sdc TECH_DIR=$(TECH_DIR) \
+	  scripts/expect_fail.sh check-flow-bad 'is not fixed' 'overlaps' 'supply pins are unconnected' -- \
+	  openroad -no_splash -exit scripts/check_flow.tcl
+
+# SIGN-OFF BEFORE ROUTING
+early: place
+	signoff run signoff/sounder.toml --early $(RESULTS)/3_place.odb --out build/signoff/early -j 8
+
+# LATER STAGES
+# Clock tree, routing and the final views are not in this flow yet.
+cts route final:
+	@echo "$@: not in the flow yet" >&2; exit 1
+
+clean-flow:
+	rm -rf $(RUN_DIR) $(TECH_DIR)
+
+# VERIFICATION AND CI
+include model/cases.mk
+include tb/xcheck.mk
+
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

@@ -1,0 +1,55 @@
+#!/bin/bash
+set -euo pipefail
+
+kit=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7
+out=${1:-build/tech/asap7}
+
+test -f "$kit/config.mk" || { echo "make_tech: no ASAP7 platform at $kit" >&2; exit 1; }
+rm -rf "$out"
+mkdir -p "$out"
+
+# KIT FILES
+for entry in "$kit"/*; do
+  name=$(basename "$entry")
+  case $name in
+    config.mk|setRC.tcl|fastroute.tcl) ;;
+    *) ln -s "$entry" "$out/$name" ;;
+  esac
+done
+
+# PLATFORM SETTINGS
+cat > "$out/config.mk" <<MAKE
+include $kit/config.mk
+
+# Signals route on M2 to M7. M8 and M9 carry power only.
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+export MAKE_TRACKS           = \$(PLATFORM_DIR)/make_tracks.tcl
+export FASTROUTE_TCL         = \$(PLATFORM_DIR)/fastroute.tcl
+export SET_RC_TCL            = \$(PLATFORM_DIR)/setRC.tcl
+MAKE
+
+# TRACKS
+# The pad layer is not used in a block, so it gets no tracks.
+grep -v '^make_tracks Pad' "$kit/openRoad/make_tracks.tcl" > "$out/make_tracks.tcl"
+
+# GLOBAL ROUTING
+cat > "$out/fastroute.tcl" <<'TCL'
+set_global_routing_layer_adjustment M2-M7 0.25
+set_routing_layers -signal M2-M7
+set_routing_layers -clock M4-M7
+TCL
+
+# LAYER RC
+# The kit gives M8 and M9 no resistance, which stops power analysis (PSM-0021).
+# Values are those of the extraction rules. Clock nets are estimated on M5,
+# where the tree is routed, in place of the kit's average of 51 ohm/um.
+{
+  grep -v '^set_wire_rc -clock' "$kit/setRC.tcl"
+  echo "set_layer_rc -layer M8 -resistance 8.4E-03"
+  echo "set_layer_rc -layer M9 -resistance 8.9E-03"
+  echo "set_wire_rc -clock -layer M5"
+} > "$out/setRC.tcl"
+
+echo "make_tech: wrote $out"
