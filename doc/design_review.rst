@@ -29,7 +29,7 @@ recomputed and found sound. The fixes are in *Sounder plan* and
      - The RU table holds tones. A group counts only when its four tones
        carry one station, and each context counts its whole groups.
      - ``+test=allocations``
-     - not run yet
+     - passed (bench, commit 23aceac)
    * - R2
      - With the HE-LTF sequence left in the tones, a flat channel gives a
        wrong group sum and a large alternating sum, and every SNR reads
@@ -38,7 +38,7 @@ recomputed and found sound. The fixes are in *Sounder plan* and
      - The FFT's output stage removes the sequence and zeroes the nulls.
        The interface and the integration notes state it.
      - ``+test=edges`` (flat channel, zero noise)
-     - not run yet
+     - passed (bench, commit 23aceac)
    * - R3
      - With ``rec_ready`` low, a second sounding rewrites the station table
        under records that are still waiting, and its symbol 0 writes can
@@ -48,7 +48,7 @@ recomputed and found sound. The fixes are in *Sounder plan* and
        packet or symbol that starts while busy is dropped whole and
        flagged overrun.
      - ``+test=stalls``, ``+test=mistimed``
-     - not run yet
+     - passed (bench, commit 23aceac)
    * - R4
      - A register behind a closed clock gate never sees the synchronous
        reset, so an output-valid flop that starts at 1 pushes garbage
@@ -58,7 +58,7 @@ recomputed and found sound. The fixes are in *Sounder plan* and
        scan_en. The minimum reset length counts the gate latch.
      - ``+test=resets``, gatesim from random and all-ones starts,
        four-state run, scan shift run followed by both resets
-     - not run yet
+     - bench and four-state run passed; gatesim and the scan shift run not run yet
    * - R5
      - A reset of one domain in mid-delivery hands the MAC the tail of a
        sounding, or leaves it waiting for records that never come.
@@ -67,7 +67,7 @@ recomputed and found sound. The fixes are in *Sounder plan* and
        sounding in flight and none of its remaining records is sent.
      - ``+test=rst``, ``+test=macrst``, ``+test=resets``,
        ``+test=crossing``, ``+test=first_cycle``
-     - not run yet
+     - passed (bench, commit 23aceac)
    * - R6
      - A truncated or malformed packet, a station without an RU, or equal
        tones in every group give plausible but wrong records, and log2 of
@@ -77,7 +77,7 @@ recomputed and found sound. The fixes are in *Sounder plan* and
        stated saturated SNR. The packet checks are specified and a failed
        packet gives a malformed record.
      - ``+test=malformed``, ``+test=mistimed``, ``+test=edges``
-     - not run yet
+     - passed (bench, commit 23aceac)
    * - R7
      - A 30.5 um centre column carried about 18,000 cells, 72% at the
        floorplan and about 95% after scan and repair, while the end slices
@@ -88,7 +88,7 @@ recomputed and found sound. The fixes are in *Sounder plan* and
        centre. Every region is held to about 55%.
      - floorplan check (area per region), global-route congestion on the
        first full run
-     - not run yet
+     - placed P2: centre column 56.3%, other regions 47 to 54% (runs/placement.rst); global-route congestion map not run yet
    * - R8
      - Stock macro row halos leave 4 um of rows in an 8 um channel, about
        158 um2 for 155 um2 of registers and adders. The planned tap script
@@ -98,7 +98,7 @@ recomputed and found sound. The fixes are in *Sounder plan* and
        taps are used and no own tap script.
      - floorplan check (channel rows, taps), tap rule of
        ``signoff run --early``
-     - not run yet
+     - placed P2: channel rows from macro edge to macro edge, 47 to 49% used; early tap rule passed
    * - R9
      - The 52% starting utilization was measured by no tool. Sign-off's
        utilisation_pct counts macros and read 77.6%, and
@@ -108,7 +108,7 @@ recomputed and found sound. The fixes are in *Sounder plan* and
        macros, halos and blockages. The core is set by area, and the check
        prints both figures.
      - floorplan check, seen to fail on a wrong outline
-     - not run yet
+     - placed P2: 52.6% as defined beside 72.4% utilisation_pct; the check fails on a damaged database
    * - R10
      - ``fakeram_256x64`` charges 1.345 pJ per clock edge plus 129 uW of
        leakage, about 2.8 mW per SRAM whether accessed or not. With 1.8 mW
@@ -118,7 +118,7 @@ recomputed and found sound. The fixes are in *Sounder plan* and
        Liberty power plus 1.8 mW per SRAM.
      - ``signoff run signoff/sounder.toml --only power,ir`` on the
        workload, before and after gating
-     - not run yet
+     - not run yet (needs the routed design)
    * - R11
      - The station table was 500 cells per context in one row of the
        budget and 700 in the next, and the registers listed came to about
@@ -127,7 +127,7 @@ recomputed and found sound. The fixes are in *Sounder plan* and
      - One per-context figure with its flops, register widths per unit,
        and the outline derived from the synthesized scan netlist.
      - yosys stat per module at the first synthesis, STATIONS = 16 and 20
-     - not run yet
+     - yosys stat at the first synthesis: 12,078 flops and 44,163 cells at 16 against the plan's 9,300 and 35,000; the outline was redrawn from it
    * - R12
      - An SRAM clock 40 ps early at the slow corner is about 23 ps early at
        the fast corner, which leaves +2 to +6 ps of hold at the SRAM inputs
@@ -136,7 +136,7 @@ recomputed and found sound. The fixes are in *Sounder plan* and
      - The offset is planned at the fast corner, at least 25 ps, and hold
        buffers take the rest.
      - first clock-tree run (hold to the SRAM pins at the fast corner)
-     - not run yet
+     - not run yet (needs the clock tree)
    * - S1
      - A PPDU that is missing or cut short leaves the sounder waiting in
        armed or receive, or lets the next PPDU's symbols finish the old
@@ -145,7 +145,7 @@ recomputed and found sound. The fixes are in *Sounder plan* and
      - A packet in armed or receive abandons the old sounding, flagged
        overrun, and is parsed normally.
      - ``+test=mistimed``
-     - not run yet
+     - passed (bench, commit 23aceac)
    * - S2
      - After rst_n alone the sounding number restarts at 0, so the MAC can
        join the records of a voided sounding to the next sounding that
@@ -154,7 +154,7 @@ recomputed and found sound. The fixes are in *Sounder plan* and
      - Records carry a first-of-sounding bit. A record with first = 1
        discards any sounding that has not reached its last record.
      - ``+test=rst``, ``+test=resets``
-     - not run yet
+     - passed (bench, commit 23aceac)
    * - S3
      - A failed configuration packet may give no record at all, and its
        symbols mark the next good sounding as overrun.
@@ -163,7 +163,7 @@ recomputed and found sound. The fixes are in *Sounder plan* and
        last set, from the reject state. Quiet idle then drops that
        packet's symbols without overrun.
      - ``+test=malformed``
-     - not run yet
+     - passed (bench, commit 23aceac)
    * - S4
      - Clearing the FIFO by rst_n alone leaves the clk_mac read pointer as
        it was, so an old record can still reach the MAC.
@@ -172,4 +172,4 @@ recomputed and found sound. The fixes are in *Sounder plan* and
        pointer, blocks reads and acknowledges. A record already in the
        record port stays valid.
      - ``+test=rst``, ``+test=crossing``
-     - not run yet
+     - passed (bench, commit 23aceac)

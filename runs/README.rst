@@ -1,0 +1,24 @@
+Runs
+====
+
+One row per run that decided something. Stage is the last stage the run
+reached. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV
+derates and 30 ps setup uncertainty, with ideal clocks before the clock
+tree. Hold, overflow and DRC are filled in once the run reaches the stage
+that measures them.
+
+=====  ==============  =========  =========  ==========  ========  ==============  =====  =========================
+Run    Commit          Stage      WNS (ps)   TNS (ps)    Hold      Overflow        DRC    Standard-cell area (um2)
+=====  ==============  =========  =========  ==========  ========  ==============  =====  =========================
+P1     c30129c (RTL)   placed     -409.3     -31,224     not run   not run (GPL    not    8,475 (50,403 cells)
+                                                                   0.195 at end)   run
+P2     7e7cf79         placed     +70.0      0           not run   not run (GPL    not    8,449 (50,216 cells)
+                                                                   0.194 at end)   run
+=====  ==============  =========  =========  ==========  ========  ==============  =====  =========================
+
+Records: placement.rst (P1, P2).
+
+The layout picture placed.png is drawn from the P2 database by
+scripts/layout_boxes.tcl and scripts/layout_picture.py (cells coloured by
+unit, where the flattened netlist keeps the unit in the name; SRAMs black,
+taps light grey, unnamed cells mid grey).
