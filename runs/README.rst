@@ -14,9 +14,12 @@ P1     c30129c (RTL)   placed     -409.3     -31,224     not run   not run (GPL 
                                                                    0.195 at end)   run
 P2     7e7cf79         placed     +70.0      0           not run   not run (GPL    not    8,449 (50,216 cells)
                                                                    0.194 at end)   run
+C0     7e7cf79         stock CTS  +1.34      0           -116 ps   not run         not    not read
+                       (outside                          (4,607                    run
+                       the flow)                         found)
 =====  ==============  =========  =========  ==========  ========  ==============  =====  =========================
 
-Records: placement.rst (P1, P2).
+Records: placement.rst (P1, P2), cts_stock.rst (C0).
 
 The layout picture placed.png is drawn from the P2 database by
 scripts/layout_boxes.tcl and scripts/layout_picture.py (cells coloured by
