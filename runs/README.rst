@@ -17,9 +17,13 @@ P2     7e7cf79         placed     +70.0      0           not run   not run (GPL 
 C0     7e7cf79         stock CTS  +1.34      0           -116 ps   not run         not    not read
                        (outside                          (4,607                    run
                        the flow)                         found)
+C2     7e7cf79 with   own CTS    -14.2      -51.7       +6.5 ps   not run         not    62,897 cells (no taps)
+       flow/cts*      stage                                                        run
 =====  ==============  =========  =========  ==========  ========  ==============  =====  =========================
 
-Records: placement.rst (P1, P2), cts_stock.rst (C0).
+Records: placement.rst (P1, P2), cts_stock.rst (C0), cts_trunk.rst (C1 to
+C3; C1 and C3 stopped on the hold buffer limit and are in the record
+only).
 
 The layout picture placed.png is drawn from the P2 database by
 scripts/layout_boxes.tcl and scripts/layout_picture.py (cells coloured by

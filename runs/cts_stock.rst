@@ -5,7 +5,10 @@ C0 is an exploratory run, not part of the committed flow: ORFS's own
 ``do-cts`` on the P2 placement (commit 7e7cf79, rebuilt from a clean clone)
 with the flow settings of that commit and no clock-tree hook of ours, to
 see where the stock tree leaves the 6:1 strip. It took 3 minutes on 6
-threads.
+threads. Note that its dont-use list was given to make with newlines, so
+the tool read it as one pattern (STA-0122) and no cell was barred in this
+run's repair; the hold figures below are therefore not those of the flow's
+cell lists.
 
 What the tool printed::
 

@@ -1,0 +1,44 @@
+set report [open $::env(REPORTS_DIR)/4_cts_summary.rpt w]
+
+proc summary_line {channel text} {
+  puts $channel $text
+  puts "cts: $text"
+}
+
+# SLACK
+proc scene_slack {scene side} {
+  if {[catch {sta::worst_slack_scene [sta::find_scene $scene] $side} slack]} {
+    set slack [sta::worst_slack_cmd $side]
+  }
+  return [format %.1f [expr {$slack * 1e12}]]
+}
+summary_line $report "setup_wns_ss_ps [scene_slack slow max]"
+summary_line $report "setup_tns_ps [format %.1f [expr {[sta::total_negative_slack_cmd max] * 1e12}]]"
+summary_line $report "hold_worst_ff_ps [scene_slack fast min]"
+
+# CELLS
+set hold_cells [llength [get_cells -quiet hold*]]
+set block [ord::get_db_block]
+set logic 0
+foreach inst [$block getInsts] {
+  if {![string match TAPCELL* [[$inst getMaster] getName]]} { incr logic }
+}
+summary_line $report "hold_buffers $hold_cells"
+
+# INSERTION DELAY
+dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+  dict for {corner seconds} $corners { dict lappend arrivals $corner [expr {$seconds * 1e12}] }
+}
+dict for {corner values} $arrivals {
+  set mean [expr {[tcl::mathfunc::round [expr {[::tcl::mathop::+ {*}$values] / [llength $values]}]]}]
+  summary_line $report "insertion_ps_$corner min [format %.1f [tcl::mathfunc::min {*}$values]] mean $mean max [format %.1f [tcl::mathfunc::max {*}$values]]"
+}
+summary_line $report "cells_without_taps $logic"
+close $report
+
+# SKEW AND LATENCY
+set details $::env(REPORTS_DIR)/4_cts_clock.rpt
+report_clock_skew -setup -scenes slow -digits 1 > $details
+report_clock_skew -hold -scenes fast -digits 1 >> $details
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded -digits 1 >> $details
+report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded -digits 1 >> $details

@@ -49,7 +49,11 @@ Closed:
 
 Open:
 
-* Clock tree, routing, fill, GDS and `make signoff` (the full sign-off run).
+* Clock tree: flow/cts.mk and flow/cts*.tcl hold a first clock-tree stage
+  (runs/cts_trunk.rst, run C2: 271 ps of clk skew against 80 ps, setup
+  -14.2 ps, hold +6.5 ps), not yet wired into make; the planned trunk from
+  the west pin to a centre root is still to build.
+* Routing, fill, GDS and `make signoff` (the full sign-off run).
 * Our own post-route scripts: skew, correlation at global route, stage
   margins, per-layer RC fitted to an extraction, scan shift simulation on the
   final netlist.
