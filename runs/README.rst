@@ -17,8 +17,8 @@ P2     7e7cf79         placed     +70.0      0           not run   not run (GPL 
 C0     7e7cf79         stock CTS  +1.34      0           -116 ps   not run         not    not read
                        (outside                          (4,607                    run
                        the flow)                         found)
-C2     7e7cf79 with   own CTS    -14.2      -51.7       +6.5 ps   not run         not    62,897 cells (no taps)
-       flow/cts*      stage                                                        run
+C2     7e7cf79 with    own CTS    -14.2      -51.7       +6.5 ps   not run         not    62,897 cells (no taps)
+       flow/cts*       stage                                                        run
 =====  ==============  =========  =========  ==========  ========  ==============  =====  =========================
 
 Records: placement.rst (P1, P2), cts_stock.rst (C0), cts_trunk.rst (C1 to
