@@ -50,8 +50,8 @@ synth: tech
 	  $(ORFS) do-yosys-canonicalize do-yosys do-1_synth && \
 	  STAT_LIBS="$$(ls $(TECH_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_*) $(TECH_DIR)/lib/NLDM/fakeram_256x64.lib" \
 	  RTL_FILES="$(RTL_FILES)" DONT_USE_CELLS="$(DONT_USE)" STAT_REPORT=$(REPORTS)/synth_modules.txt \
-	    yosys -q -c scripts/module_stat.tcl > $(RUN_DIR)/logs/module_stat.log 2>&1 && \
-	  $(PYTHON) scripts/check_cells.py $(RESULTS)/1_2_yosys.v)
+	    yosys -q -c scripts/module_stat.tcl > $(RUN_DIR)/logs/module_stat.log 2>&1)
+	$(PYTHON) scripts/check_cells.py $(RESULTS)/1_2_yosys.v
 
 # FLOORPLAN
 FLOORPLAN_INPUTS = $(TECH_FILES) $(RESULTS)/1_2_yosys.v flow/config.mk flow/floorplan.mk flow/floorplan.tcl flow/sram_map.tcl \
@@ -65,20 +65,19 @@ floorplan: synth
 	  $(ORFS) do-1_synth do-floorplan)
 
 # PLACEMENT
-PLACE_INPUTS = $(RESULTS)/2_floorplan.odb flow/config.mk flow/place.mk flow/scan_stitch.tcl flow/trace.tcl flow/post_place.tcl \
-	scripts/check_flow.tcl
+PLACE_INPUTS = $(RESULTS)/2_floorplan.odb flow/config.mk flow/place.mk flow/scan_stitch.tcl flow/trace.tcl \
+	flow/global_connect.tcl flow/pre_resize.tcl flow/post_resize.tcl flow/post_place.tcl
 
 place: floorplan
-	$(call stage,place,$(PLACE_INPUTS), \
-	  $(ORFS) do-place && \
-	  $(PYTHON) scripts/check_cells.py $(RESULTS)/3_place.odb && \
-	  $(MAKE) --no-print-directory check-flow)
+	$(call stage,place,$(PLACE_INPUTS), $(ORFS) do-place)
+	$(PYTHON) scripts/check_cells.py $(RESULTS)/3_place.odb
+	$(MAKE) --no-print-directory check-flow
 
 # Global placement only, for CI: the same steps and checks, without
 # resizing and detailed placement.
 global-place: floorplan
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
-	PLACED_DB=$(RESULTS)/3_3_place_gp.odb SDC=constraints/func.sdc TECH_DIR=$(TECH_DIR) \
+	PLACED_DB=$(RESULTS)/3_3_place_gp.odb SDC=constraints/func.sdc TECH_DIR=$(TECH_DIR) LEGALIZED=0 \
 	  openroad -no_splash -exit scripts/check_flow.tcl
 
 # CHECKS

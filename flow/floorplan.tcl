@@ -99,7 +99,8 @@ for {set chain 0} {$chain < 4} {incr chain} {
   set x0 [lindex $slice_x $chain]
   spread_pins [bus tone_data [expr {24 * $chain}] [expr {24 * $chain + 23}]] north $x0 [expr {$x0 + $slice_width - $back_gap}]
 }
-spread_pins {tone_config tone_first tone_valid} north $west_end $east_start
+set middle [expr {($west_end + $east_start) / 2}]
+spread_pins {tone_config tone_first tone_valid} north [expr {$middle - 3}] [expr {$middle + 3}]
 
 # Records at the south centre.
 spread_pins [concat [bus rec_data 0 15] rec_valid rec_ready [bus rec_data 16 31]] south $west_end $east_start

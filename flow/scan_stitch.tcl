@@ -82,13 +82,16 @@ foreach members $chains {
     lappend order [lindex $entry 2]
   }
 
-  # A chain must not end on a first synchronizer stage: move it inward.
-  set end [expr {[llength $order] - 1}]
-  while {$end > 0 && [first_stage [lindex $order end] $domain_of]} {
-    set order [linsert [lrange $order 0 end-1] [expr {$end - 1}] [lindex $order end]]
-    incr end -1
+  # A chain must not end on a first synchronizer stage, so the last flop
+  # that is none moves to the end.
+  set last [expr {[llength $order] - 1}]
+  while {$last >= 0 && [first_stage [lindex $order $last] $domain_of]} {
+    incr last -1
   }
-  lappend ordered_chains $order
+  if {$last < 0} {
+    error "scan_stitch: a chain of [llength $order] flops holds only first synchronizer stages"
+  }
+  lappend ordered_chains [concat [lreplace $order $last $last] [list [lindex $order $last]]]
 }
 
 # STITCHING

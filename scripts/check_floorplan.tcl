@@ -45,8 +45,11 @@ proc free_row_area {region} {
     set area [expr {$area + [overlap [box $row] $region]}]
   }
   foreach blockage [$block getBlockages] {
+    lassign [box $blockage] x0 y0 x1 y1
+    lassign $region rx0 ry0 rx1 ry1
+    set inside [list [expr {max($x0, $rx0)}] [expr {max($y0, $ry0)}] [expr {min($x1, $rx1)}] [expr {min($y1, $ry1)}]]
     foreach row [$block getRows] {
-      set area [expr {$area - [overlap [box $row] [box $blockage]]}]
+      set area [expr {$area - [overlap [box $row] $inside]}]
     }
   }
   return $area

@@ -77,7 +77,9 @@ foreach inst [$block getInsts] {
 if {[llength $macros] != 16} {
   fail "[llength $macros] macros, expected 16"
 }
-if {[catch {check_placement -verbose} result]} {
+# Legality and the grid's reach to each cell wait for detailed placement.
+set legalized [expr {![info exists ::env(LEGALIZED)] || $::env(LEGALIZED)}]
+if {$legalized && [catch {check_placement -verbose} result]} {
   fail "check_placement: $result"
 }
 
@@ -101,7 +103,7 @@ foreach inst [$block getInsts] {
 if {$open_supplies > 0} {
   fail "$open_supplies supply pins are unconnected"
 }
-foreach net {VDD VSS} {
+foreach net [expr {$legalized ? {VDD VSS} : {}}] {
   if {[catch {check_power_grid -net $net} result]} {
     fail "check_power_grid $net: $result"
   }
