@@ -88,7 +88,7 @@ recomputed and found sound. The fixes are in *Sounder plan* and
        centre. Every region is held to about 55%.
      - floorplan check (area per region), global-route congestion on the
        first full run
-     - placed P2: centre column 56.3%, other regions 47 to 54% (runs/placement.rst); global-route congestion map not run yet
+     - placed P3: centre column 58.5%, above the 55% aim and under the check's 60%; other regions 48 to 57% (runs/placement.rst); global-route congestion map not run yet
    * - R8
      - Stock macro row halos leave 4 um of rows in an 8 um channel, about
        158 um2 for 155 um2 of registers and adders. The planned tap script
@@ -98,7 +98,7 @@ recomputed and found sound. The fixes are in *Sounder plan* and
        taps are used and no own tap script.
      - floorplan check (channel rows, taps), tap rule of
        ``signoff run --early``
-     - placed P2: channel rows from macro edge to macro edge, 47 to 49% used; early tap rule passed
+     - placed P3: channel rows from macro edge to macro edge, 48 to 52% used; early tap rule passed
    * - R9
      - The 52% starting utilization was measured by no tool. Sign-off's
        utilisation_pct counts macros and read 77.6%, and
@@ -108,7 +108,7 @@ recomputed and found sound. The fixes are in *Sounder plan* and
        macros, halos and blockages. The core is set by area, and the check
        prints both figures.
      - floorplan check, seen to fail on a wrong outline
-     - placed P2: 52.6% as defined beside 72.4% utilisation_pct; the check fails on a damaged database
+     - floorplan of P3: 52.9% as defined beside 72.5% utilisation_pct; the check fails on a damaged database
    * - R10
      - ``fakeram_256x64`` charges 1.345 pJ per clock edge plus 129 uW of
        leakage, about 2.8 mW per SRAM whether accessed or not. With 1.8 mW

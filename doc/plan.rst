@@ -490,12 +490,13 @@ design comes nearest 50,000 cells.
 The first synthesis at 16 (Yosys stat mapped to the slow-corner library)
 gave 44,163 cells and 12,078 flops, and 45,956 cells and 13,186 flops at 20,
 so a context costs about 450 cells and 280 flops. The first placement at 16
-(run P2 in runs/) has 50,216 standard cells without taps. Each step of four
+(run P3 in runs/) has 51,125 standard cells without taps. Each step of four
 contexts moves that by about 2,000 cells, so 16 is the nearest and is kept.
 
-The synthesized design is larger than the first estimate above: 8,449 um2
-of placed cells against 6,100 um2, and 12,078 flops against 9,300. The
-outline was therefore redrawn from the scan netlist at the same 52%
-definition: the core is 405.2 x 67.5 um (6.0:1), which gives 52.6% as
-defined and 72.4% as sign-off's utilisation_pct counts it. The outline is
+The synthesized design is larger than the first estimate above: 8,486 um2
+in the scan netlist against 6,100 um2, and about 12,050 flops against
+9,300. The outline was therefore redrawn from the scan netlist at the same
+52% definition: the core is 405.2 x 67.5 um (6.0:1), which gives 52.9% as
+defined and 72.5% as sign-off's utilisation_pct counts it at the
+floorplan (54.4% and 73.4% once placed). The outline is
 fixed at RTL freeze.

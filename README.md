@@ -18,19 +18,19 @@ routing, GDS and the full sign-off run are the next work (see Status).
 
 ## Targets and results
 
-Figures come from the run named in the last column: P2 is the placement of
-commit 7e7cf79, and the bench and mutant figures are from `signoff run
+Figures come from the run named in the last column: P3 is the placement of
+commit cfca69a, rebuilt by CI from a clean clone, and the bench and mutant figures are from `signoff run
 --only lock,design,bench,coverage,mutants` on commit 23aceac.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| clk | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | WNS +70.0 ps, TNS 0 at placement (ideal clocks) | runs/placement.rst (P2) |
-| clk_mac | 400 MHz, asynchronous | timed in the same run | runs/placement.rst (P2) |
+| clk | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | WNS +84.5 ps, TNS 0 at placement (ideal clocks), no slew or capacitance violations | runs/placement.rst (P3) |
+| clk_mac | 400 MHz, asynchronous | timed in the same run | runs/placement.rst (P3) |
 | HE-LTF symbol | 2,048 tones in 2,048 cycles | 2,048 cycles (bench_symbol_cycles) | signoff --only bench |
 | Latency, last tone to last record | at most 2,200 clk cycles | 2,136 cycles (bench_latency_cycles) | signoff --only bench |
-| Placed standard cells | about 50,000 | 50,216 at STATIONS = 16 (no taps) | runs/placement.rst (P2) |
-| Outline | about 6:1, 52% starting utilization | core 405.2 x 67.5 um (6.0:1), 52.6% as defined, utilisation_pct 72.4% | runs/placement.rst (P2) |
-| SLVT share | at most 28% of instances | 12.1% | runs/placement.rst (P2) |
+| Placed standard cells | about 50,000 | 51,125 at STATIONS = 16 (no taps) | runs/placement.rst (P3) |
+| Outline | about 6:1, 52% starting utilization | core 405.2 x 67.5 um (6.0:1), 52.9% at the floorplan as defined, 54.4% placed, utilisation_pct 73.4% placed | runs/placement.rst (P3) |
+| SLVT share | at most 28% of instances | 11.9% | runs/placement.rst (P3) |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (seed 1) | signoff --only mutants |
 | Coverage | 90% of lines and branches | passed | signoff --only coverage |
 | Clock skew, IR drop, correlation, stage margins | see doc/plan.rst | not run yet | |
