@@ -32,7 +32,7 @@ module correction_engine #(
   output reg          reject_done
 );
 
-  // LOG DOMAIN HELPERS
+  // LOG DOMAIN FUNCTIONS
 
   // Leading one of x as a one-hot vector, from a log-depth suffix OR.
   function [43:0] leading_one;
