@@ -31,7 +31,7 @@ define stage
 endef
 
 .PHONY: tech synth floorplan place global-place check-cells check-cells-bad check-floorplan check-floorplan-bad \
-	check-flow check-flow-bad early cts route final clean-flow
+	check-flow check-flow-bad early cts grt route final signoff check-cells-final clean-flow
 
 # TECHNOLOGY
 # Later stages follow the generated files, not the generator.
@@ -43,7 +43,7 @@ tech:
 	  bash flow/make_tech.sh $(TECH_DIR))
 
 # SYNTHESIS
-SYNTH_INPUTS = $(TECH_FILES) $(RTL_FILES) flow/config.mk flow/cells scripts/module_stat.tcl
+SYNTH_INPUTS = $(TECH_FILES) $(RTL_FILES) flow/config.mk flow/cells/dont_use.txt scripts/module_stat.tcl
 
 synth: tech
 	$(call stage,synth,$(SYNTH_INPUTS), \
@@ -122,10 +122,38 @@ check-flow-bad: $(BAD_DB)
 early: place
 	signoff run signoff/sounder.toml --early $(RESULTS)/3_place.odb --out build/signoff/early -j 8
 
-# LATER STAGES
-# Clock tree, routing and the final views are not in this flow yet.
-cts route final:
-	@echo "$@: not in the flow yet" >&2; exit 1
+# CLOCK TREE
+CTS_INPUTS = $(RESULTS)/3_place.odb flow/config.mk flow/cts.mk flow/cts.tcl flow/cts_gates.tcl \
+	flow/cts_repair.tcl flow/cts_report.tcl constraints
+
+cts: place
+	$(call stage,cts,$(CTS_INPUTS), $(ORFS) do-cts)
+
+# GLOBAL ROUTE
+GRT_INPUTS = $(RESULTS)/4_cts.odb flow/config.mk flow/route.mk
+
+grt: cts
+	$(call stage,grt,$(GRT_INPUTS), $(ORFS) do-5_1_grt)
+
+# DETAILED ROUTE AND FILL
+ROUTE_INPUTS = $(RESULTS)/5_1_grt.odb flow/config.mk flow/route.mk
+
+route: grt
+	$(call stage,route,$(ROUTE_INPUTS), $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# FINAL VIEWS AND GDS
+FINAL_INPUTS = $(RESULTS)/5_route.odb flow/config.mk flow/route.mk
+
+final: route
+	$(call stage,final,$(FINAL_INPUTS), $(ORFS) do-finish do-gds)
+
+# SIGN-OFF
+# The whole sign-off run on the final layout, then our own checks.
+signoff: final
+	bash scripts/signoff.sh
+
+check-cells-final:
+	$(PYTHON) scripts/check_cells.py $(RESULTS)/6_final.odb
 
 clean-flow:
 	rm -rf $(RUN_DIR) $(TECH_DIR)

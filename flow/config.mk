@@ -27,3 +27,5 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # STAGES
 include $(FLOW_DIR)/floorplan.mk
 include $(FLOW_DIR)/place.mk
+include $(FLOW_DIR)/cts.mk
+include $(FLOW_DIR)/route.mk

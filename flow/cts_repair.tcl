@@ -9,8 +9,16 @@ report_clock_skew -setup -scenes slow -digits 1 > $::env(REPORTS_DIR)/4_cts_skew
 report_clock_skew -hold -scenes fast -digits 1 >> $::env(REPORTS_DIR)/4_cts_skew_built.rpt
 
 # REPAIR
+# Clock gate clones share their gate's enable net, which needs buffering
+# before setup repair can read its slew.
+repair_design -verbose
 repair_timing -setup -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 10 -verbose
+
+# The HB delay cells fall under the kit's bar on xp cells. Hold repair may
+# use them, since one of them replaces about three BUFx2.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+set_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 detailed_placement
 check_placement
 estimate_parasitics -placement
