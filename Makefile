@@ -123,7 +123,7 @@ early: place
 	signoff run signoff/sounder.toml --early $(RESULTS)/3_place.odb --out build/signoff/early -j 8
 
 # CLOCK TREE
-CTS_INPUTS = $(RESULTS)/3_place.odb flow/config.mk flow/cts.mk flow/cts.tcl flow/cts_gates.tcl \
+CTS_INPUTS = $(RESULTS)/3_place.odb flow/config.mk flow/cts.mk flow/cts.tcl flow/cts_gates.tcl flow/cts_skew.tcl flow/scan_order.tcl \
 	flow/cts_repair.tcl flow/cts_report.tcl constraints
 
 cts: place
@@ -161,6 +161,8 @@ clean-flow:
 # VERIFICATION AND CI
 include model/cases.mk
 include tb/xcheck.mk
+include tb/scan.mk
+include scripts/post_route.mk
 
 .PHONY: ci
 ci:

@@ -5,6 +5,29 @@ export CTS_CLUSTER_DIAMETER = 40
 export CTS_GATE_FANOUT      = 32
 export PRE_CTS_TCL          = $(FLOW_DIR)/cts.tcl
 
+# TRIM AFTER THE TREE
+# Register groups outside the window around the median at the slow corner
+# are moved. SRAMs are clocked CTS_SRAM_EARLY ps ahead of their channel at
+# the fast corner, within CTS_SKEW_LIMIT of the latest register. The limit
+# keeps 8 ps of the 80 ps skew budget for repair and legalisation.
+export CTS_TRIM_BUFFER       = BUFx4_ASAP7_75t_L
+export CTS_TRIM_EARLY        = 18
+export CTS_TRIM_LATE         = 18
+export CTS_SRAM_EARLY        = 30
+export CTS_SKEW_LIMIT        = 72
+export CTS_TAP_DISTANCE      = 30
+export CTS_SRAM_TAP_DISTANCE = 100
+export CTS_TAP_WIRE_SLOW     = 0.31
+export CTS_TAP_WIRE_FAST     = 0.19
+
+# SCAN ORDER AFTER THE TREE
+# A hop whose estimated hold slack falls CTS_SCAN_TOLERANCE ps short costs
+# CTS_SCAN_PENALTY um of chain wire per ps.
+export CTS_SCAN_DERATE       = 0.1
+export CTS_SCAN_TOLERANCE    = 6
+export CTS_SCAN_PENALTY      = 1.5
+export CTS_SCAN_BIN          = 10
+
 # REPAIR AFTER THE TREE
 # The port budgets count from the built tree, so the stock repair inside the
 # stage is skipped and the hook repairs once the SDC has been read again.

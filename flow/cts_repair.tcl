@@ -8,6 +8,13 @@ estimate_parasitics -placement
 report_clock_skew -setup -scenes slow -digits 1 > $::env(REPORTS_DIR)/4_cts_skew_built.rpt
 report_clock_skew -hold -scenes fast -digits 1 >> $::env(REPORTS_DIR)/4_cts_skew_built.rpt
 
+# TRIM AND SCAN ORDER
+source $::env(FLOW_DIR)/cts_skew.tcl
+source $::env(FLOW_DIR)/scan_order.tcl
+estimate_parasitics -placement
+report_clock_skew -setup -scenes slow -digits 1 >> $::env(REPORTS_DIR)/4_cts_skew_built.rpt
+report_clock_skew -hold -scenes fast -digits 1 >> $::env(REPORTS_DIR)/4_cts_skew_built.rpt
+
 # REPAIR
 # Clock gate clones share their gate's enable net, which needs buffering
 # before setup repair can read its slew.

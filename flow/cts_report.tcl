@@ -33,6 +33,24 @@ dict for {corner values} $arrivals {
   set mean [expr {[tcl::mathfunc::round [expr {[::tcl::mathop::+ {*}$values] / [llength $values]}]]}]
   summary_line $report "insertion_ps_$corner min [format %.1f [tcl::mathfunc::min {*}$values]] mean $mean max [format %.1f [tcl::mathfunc::max {*}$values]]"
 }
+dict for {corner values} $arrivals {
+  summary_line $report "clock_spread_ps_$corner [format %.1f [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]"
+}
+
+# SRAM OFFSET
+set fast_latency {}
+dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+  dict set fast_latency [[sta::sta_to_db_pin $pin] getInst] [expr {[dict get $corners fast] * 1e12}]
+}
+set offsets {}
+dict for {sram registers} $::sram_channels {
+  set channel {}
+  foreach register $registers {
+    if {[dict exists $fast_latency $register]} { lappend channel [dict get $fast_latency $register] }
+  }
+  lappend offsets [expr {[tcl::mathfunc::min {*}$channel] - [dict get $fast_latency $sram]}]
+}
+summary_line $report "sram_offset_fast_ps min [format %.1f [tcl::mathfunc::min {*}$offsets]] max [format %.1f [tcl::mathfunc::max {*}$offsets]]"
 summary_line $report "cells_without_taps $logic"
 close $report
 
