@@ -46,6 +46,11 @@ step check-flow make --no-print-directory check-flow
 step check-flow-bad make --no-print-directory check-flow-bad
 step signoff-early signoff_partial make --no-print-directory early
 
+# SCAN SHIFT ON THE PLACED NETLIST
+PLACED=build/flow/results/asap7/sounder/base/3_place.odb
+step scan-flush make --no-print-directory scan-flush SCAN_DB=$PLACED
+step scan-flush-bad make --no-print-directory scan-flush-bad SCAN_DB=$PLACED
+
 if [ $failed -gt 0 ]; then
     echo "ci: failed steps: ${failures[*]}"
 fi
