@@ -33,9 +33,10 @@ proc box {object} {
   return [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
 }
 
+# Filler and decap cells appear with routing and count as free row area.
 proc is_logic {inst} {
   set master [$inst getMaster]
-  return [expr {![$master isBlock] && ![string match TAPCELL* [$master getName]]}]
+  return [expr {![$master isBlock] && ![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]}]
 }
 
 proc free_row_area {region} {
@@ -63,6 +64,9 @@ proc utilization_figures {label} {
   set all 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+      continue
+    }
     set area [expr {double([$master getWidth]) * [$master getHeight]}]
     set all [expr {$all + $area}]
     if {[is_logic $inst]} {
@@ -220,7 +224,7 @@ foreach blockage [$block getBlockages] {
   lappend keep_outs "a placement blockage" [box $blockage]
 }
 foreach inst [$block getInsts] {
-  if {$stage ne "placed" || ![is_logic $inst]} {
+  if {$stage ni {placed routed} || ![is_logic $inst]} {
     continue
   }
   foreach {name keep_out} $keep_outs {

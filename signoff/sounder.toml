@@ -2,14 +2,15 @@ include = "signoff/sounder.limits.toml"
 design = "design.json"
 
 # The stage is 6_final for sign-off. Earlier databases serve a partial run
-# with -D stage=3_place.
+# with -D stage=3_place, and another flow folder under build/ with -D run=NAME.
 [vars]
 stage = "6_final"
+run = "flow"
 
 [files]
-synth = "build/flow/results/asap7/sounder/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/sounder/base/$stage.odb"
-gds = "build/flow/results/asap7/sounder/base/6_final.gds"
+synth = "build/$run/results/asap7/sounder/base/1_2_yosys.v"
+odb = "build/$run/results/asap7/sounder/base/$stage.odb"
+gds = "build/$run/results/asap7/sounder/base/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"

@@ -1,0 +1,81 @@
+.PHONY: clock-skew clock-skew-bad sram-hold sram-hold-bad stage-margins stage-margins-bad check-floorplan-routed \
+	check-floorplan-routed-bad
+
+CLOCK_DIR  = build/clock
+CLOCK_DB   ?= $(RESULTS)/6_final.odb
+CLOCK_SPEF ?= $(RESULTS)/6_final.spef
+CLOCK_TOOL  = env TECH_DIR=$(TECH_DIR) DB=$(CLOCK_DB) SPEF=$(CLOCK_SPEF) openroad -no_splash -exit
+
+# CLOCK SKEW
+# Both corners run, each in its own session, before the result is taken.
+clock-skew:
+	mkdir -p $(CLOCK_DIR)
+	status=0; \
+	for corner in slow fast; do \
+	  CORNER=$$corner $(CLOCK_TOOL) scripts/clock_skew.tcl > $(CLOCK_DIR)/skew_$$corner.log 2>&1 || status=1; \
+	  grep '^clock_skew:' $(CLOCK_DIR)/skew_$$corner.log || tail -5 $(CLOCK_DIR)/skew_$$corner.log; \
+	done; \
+	exit $$status
+
+# One sweep register behind four delay cells on the clock tree's database.
+CLOCK_BAD_SOURCE ?= $(RESULTS)/4_cts.odb
+SKEW_BAD_LEAF     = u_sweep.pair_power[0][3]$$_DFF_P_
+
+$(CLOCK_DIR)/bad/skew_bad.odb: $(CLOCK_BAD_SOURCE) tests/cases/delay_clock_leaf.tcl
+	mkdir -p $(dir $@)
+	DB=$< BAD_DB=$@ LEAF='$(SKEW_BAD_LEAF)' LEAF_PIN=CLK \
+	  openroad -no_splash -exit tests/cases/delay_clock_leaf.tcl > $(CLOCK_DIR)/bad/skew_bad.log 2>&1
+
+clock-skew-bad: $(CLOCK_DIR)/bad/skew_bad.odb
+	CORNER=slow TECH_DIR=$(TECH_DIR) DB=$< scripts/expect_fail.sh clock-skew-bad \
+	  'FAIL clk spread .* exceeds 80 ps' 'latest u_sweep\.pair_power\[0\]\[3\]' -- \
+	  openroad -no_splash -exit scripts/clock_skew.tcl
+
+# SRAM HOLD
+sram-hold:
+	mkdir -p $(CLOCK_DIR)
+	status=0; \
+	CORNER=fast REPORT=$(CLOCK_DIR)/sram_hold.rpt $(CLOCK_TOOL) scripts/sram_hold.tcl > $(CLOCK_DIR)/sram_hold.log 2>&1 || status=1; \
+	grep '^sram_hold:' $(CLOCK_DIR)/sram_hold.log || tail -5 $(CLOCK_DIR)/sram_hold.log; \
+	exit $$status
+
+# One SRAM clock behind four delay cells.
+SRAM_BAD_LEAF = chain[1].u_ram_p0_h0.u_mem
+
+$(CLOCK_DIR)/bad/hold_bad.odb: $(CLOCK_BAD_SOURCE) tests/cases/delay_clock_leaf.tcl
+	mkdir -p $(dir $@)
+	DB=$< BAD_DB=$@ LEAF='$(SRAM_BAD_LEAF)' LEAF_PIN=clk \
+	  openroad -no_splash -exit tests/cases/delay_clock_leaf.tcl > $(CLOCK_DIR)/bad/hold_bad.log 2>&1
+
+sram-hold-bad: $(CLOCK_DIR)/bad/hold_bad.odb
+	CORNER=fast TECH_DIR=$(TECH_DIR) DB=$< scripts/expect_fail.sh sram-hold-bad \
+	  'FAIL chain\[1\]\.u_ram_p0_h0\.u_mem/[a-z_]+\[?[0-9]*\]? hold slack -' -- \
+	  openroad -no_splash -exit scripts/sram_hold.tcl
+
+# STAGE MARGINS
+# The extracted WNS comes from sign-off's report, or from the slow-corner log
+# of clock-skew when that ran on a SPEF.
+MARGINS_EXTRACTED ?= build/signoff/sounder/report.json
+STAGE_MARGINS = $(PYTHON) scripts/stage_margins.py --logs $(RUN_DIR)/logs/asap7/sounder/base \
+	--reports $(REPORTS) --extracted $(MARGINS_EXTRACTED)
+
+stage-margins:
+	$(STAGE_MARGINS) --margins flow/margins.txt
+
+stage-margins-bad:
+	scripts/expect_fail.sh stage-margins-bad 'FAIL placement WNS .* exceeds the extracted WNS' -- \
+	  $(STAGE_MARGINS) --margins tests/cases/margins_bad.txt
+
+# FLOORPLAN CHECK ON THE ROUTED DATABASE
+ROUTED_DB ?= $(RESULTS)/6_final.odb
+
+check-floorplan-routed:
+	STAGE=routed DB=$(ROUTED_DB) $(CHECK_FLOORPLAN)
+
+$(CLOCK_DIR)/bad/routed_bad.odb: $(ROUTED_DB) tests/cases/damage_layout.tcl
+	mkdir -p $(dir $@)
+	PLACED_DB=$< BAD_DB=$@ openroad -no_splash -exit tests/cases/damage_layout.tcl > $(CLOCK_DIR)/bad/routed_bad.log 2>&1
+
+check-floorplan-routed-bad: $(CLOCK_DIR)/bad/routed_bad.odb
+	STAGE=routed DB=$< scripts/expect_fail.sh check-floorplan-routed-bad 'is R0, expected MY' 'overlaps' -- \
+	  $(CHECK_FLOORPLAN)

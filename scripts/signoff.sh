@@ -1,0 +1,77 @@
+#!/usr/bin/env bash
+# Runs sign-off on the final layout, then our own checks. A miss of our own
+# must stand in signoff/pending under its check's name, as sign-off's own
+# misses do under theirs.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+RUN=${RUN:-flow}
+OUT=build/signoff/sounder
+PENDING=signoff/pending
+mkdir -p build/own
+
+# SIGN-OFF
+# OWN_ONLY=1 takes the verdict of the last run and repeats our own checks.
+if [ "${OWN_ONLY:-0}" != 1 ]; then
+  signoff run signoff/sounder.toml -D run="$RUN" --out "$OUT" -j "${SIGNOFF_CORES:-8}" | tee build/own/signoff.log
+fi
+verdict=$(tail -n 1 build/own/signoff.log)
+
+# OWN CHECKS
+passed=0
+open=0
+failed=0
+
+listed() {
+  [ -f "$PENDING" ] && grep -q -E "^$1[[:space:]]" "$PENDING"
+}
+
+own() {
+  local name=$1
+  shift
+  local log=build/own/$name.log
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "own: PASS $name"
+  elif listed "$name"; then
+    open=$((open + 1))
+    echo "own: OPEN $name (in $PENDING), last lines of $log:"
+    tail -n 8 "$log" | sed 's/^/    /'
+  else
+    failed=$((failed + 1))
+    echo "own: FAIL $name, last lines of $log:"
+    tail -n 20 "$log" | sed 's/^/    /'
+  fi
+}
+
+checks=(
+  "check_cells check-cells-final"
+  "check_floorplan check-floorplan-routed"
+  "clock_skew clock-skew"
+  "sram_hold sram-hold"
+  "stage_margins stage-margins"
+  "correlation correlation"
+  "scan_flush scan-flush"
+  "xcheck xcheck"
+)
+for entry in "${checks[@]}"; do
+  set -- $entry
+  own "$1" make --no-print-directory RUN_DIR="build/$RUN" "$2"
+done
+
+# Each of our own checks is also shown failing on its bad input.
+for target in check-floorplan-routed-bad clock-skew-bad sram-hold-bad stage-margins-bad \
+    correlation-bad scan-flush-bad xcheck-bad; do
+  own "${target//-/_}" make --no-print-directory RUN_DIR="build/$RUN" "$target"
+done
+
+# VERDICT
+# A listed miss of our own keeps the run open and an unlisted one fails it,
+# whatever sign-off said.
+echo "$verdict"
+echo "own checks: $passed passed, $open open, $failed failed"
+case $verdict in
+  "SIGNOFF PASS"*) [ $failed -eq 0 ] ;;
+  "SIGNOFF OPEN"*) [ $failed -eq 0 ] ;;
+  *) false ;;
+esac
