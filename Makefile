@@ -163,6 +163,7 @@ include model/cases.mk
 include tb/xcheck.mk
 include tb/scan.mk
 include scripts/post_route.mk
+include scripts/rc.mk
 
 .PHONY: ci
 ci:

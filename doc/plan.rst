@@ -333,6 +333,16 @@ Clock tree
   80 ps skew limit.
 * clk_mac has a small tree at the south centre, fed from its west pin.
 
+The tree as built differs from this plan. No own trunk was drawn. The
+stock builder grows the tree from the west pin, with every clock gate over
+32 registers split into clones at the centre of their share. Our stage
+then moves each clock group more than 18 ps from the median onto a nearby
+tap of the tree, moves each SRAM's gate onto a tap that clocks the SRAM
+about 30 ps ahead of its channel at the fast corner, and stitches the scan
+chains again in an order that follows the tree (runs/cts_round2.rst). The
+SRAM offset then shrinks at the slow corner rather than growing, because
+the ICGx1 that drives each SRAM pin slows more than the tree does.
+
 Power grid
 ----------
 
@@ -469,16 +479,18 @@ Stage setup margins
 
 Each of placement, clock tree and global route keeps a written setup margin,
 such that the stage's WNS minus its margin never exceeds the extracted WNS.
-The margins are set from the first full run against its extracted timing,
-and will be filled in here from the run records.
+The margins were set from run F2 (runs/route.rst), the first run to reach
+extracted timing, and stand in flow/margins.txt, which
+``make stage-margins`` reads. Each covers the drop that F2 showed, with
+room for a run that repairs less.
 
-===============  ============  ====================
-Stage            Margin        Source
-===============  ============  ====================
-placement        to be set     first full run
-clock tree       to be set     first full run
-global route     to be set     first full run
-===============  ============  ====================
+===============  ==========  ===============  ============
+Stage            WNS in F2   Drop to -0.9 ps  Margin
+===============  ==========  ===============  ============
+placement        +84.5 ps    85.4 ps          100 ps
+clock tree       +9.4 ps     10.3 ps          30 ps
+global route     +1.3 ps     2.1 ps           15 ps
+===============  ==========  ===============  ============
 
 Station contexts
 ~~~~~~~~~~~~~~~~

@@ -61,12 +61,18 @@ def main():
     placed_by_flow = sum((patterns(name) for name in
                           ("clock_tree.txt", "hold_buffer.txt", "tie.txt", "tap.txt", "scan.txt")), [])
     macros = patterns("macros.txt")
+    fill = patterns("fill.txt")
     classes = patterns("vt.txt")
 
     errors = []
     per_class = Counter()
+    filler = 0
     for cell, count in sorted(found.items()):
         if matches(cell, macros):
+            continue
+        # Fill cells are left out of the Vt shares, which count logic only.
+        if matches(cell, fill):
+            filler += count
             continue
         vt = next((row[0] for row in classes if fnmatch.fnmatchcase(cell, row[1])), None)
         if vt is None:
@@ -77,7 +83,8 @@ def main():
             errors.append(f"{cell} ({count}) is on the dont-use list")
 
     total = sum(per_class.values())
-    print(f"check_cells: {path}: {total} standard cells, {sum(found.values()) - total} macros")
+    print(f"check_cells: {path}: {total} standard cells, {filler} fill cells, "
+          f"{sum(found.values()) - total - filler} macros")
     for row in classes:
         share = 100.0 * per_class[row[0]] / total if total else 0.0
         limit = f" (at most {row[2]}%)" if len(row) > 2 else ""

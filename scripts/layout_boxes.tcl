@@ -12,6 +12,9 @@ puts $out [format "die - %.3f %.3f %.3f %.3f" [expr {[$die xMin] / $scale}] [exp
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set box [$inst getBBox]
+  if {[string match FILLER* [[$inst getMaster] getName]] || [string match DECAP* [[$inst getMaster] getName]]} {
+    continue
+  }
   if {[$master isBlock]} {
     set kind macro
   } elseif {[string match TAPCELL* [$master getName]]} {

@@ -50,7 +50,7 @@ checks=(
   "clock_skew clock-skew"
   "sram_hold sram-hold"
   "stage_margins stage-margins"
-  "correlation correlation"
+  "correlation check-rc"
   "scan_flush scan-flush"
   "xcheck xcheck"
 )
@@ -61,7 +61,7 @@ done
 
 # Each of our own checks is also shown failing on its bad input.
 for target in check-floorplan-routed-bad clock-skew-bad sram-hold-bad stage-margins-bad \
-    correlation-bad scan-flush-bad xcheck-bad; do
+    check-rc-bad scan-flush-bad xcheck-bad; do
   own "${target//-/_}" make --no-print-directory RUN_DIR="build/$RUN" "$target"
 done
 
