@@ -150,7 +150,7 @@ final: route
 # SIGN-OFF
 # The whole sign-off run on the final layout, then our own checks.
 signoff: final
-	bash scripts/signoff.sh
+	RUN=$(notdir $(RUN_DIR)) bash scripts/signoff.sh
 
 check-cells-final:
 	$(PYTHON) scripts/check_cells.py $(RESULTS)/6_final.odb

@@ -58,7 +58,10 @@ recomputed and found sound. The fixes are in *Sounder plan* and
        scan_en. The minimum reset length counts the gate latch.
      - ``+test=resets``, gatesim from random and all-ones starts,
        four-state run, scan shift run followed by both resets
-     - bench and four-state run passed; gatesim and the scan shift run not run yet
+     - bench, four-state run, gatesim on the synthesized and final
+       netlists, and the scan shift run on the final netlist passed (run
+       F2); the scan shift run holds both resets off, so the resets that
+       follow it are not run
    * - R5
      - A reset of one domain in mid-delivery hands the MAC the tail of a
        sounding, or leaves it waiting for records that never come.
@@ -88,7 +91,7 @@ recomputed and found sound. The fixes are in *Sounder plan* and
        centre. Every region is held to about 55%.
      - floorplan check (area per region), global-route congestion on the
        first full run
-     - placed P3: centre column 58.5%, above the 55% aim and under the check's 60%; other regions 48 to 57% (runs/placement.rst); global-route congestion map not run yet
+     - placed P3: centre column 58.5%, above the 55% aim and under the check's 60%; other regions 48 to 57% (runs/placement.rst). Run F2: no global-route overflow (24.5% of resources used), routed to zero violations; the centre column reached 65.1% after the clock tree and repair
    * - R8
      - Stock macro row halos leave 4 um of rows in an 8 um channel, about
        158 um2 for 155 um2 of registers and adders. The planned tap script
@@ -118,7 +121,9 @@ recomputed and found sound. The fixes are in *Sounder plan* and
        Liberty power plus 1.8 mW per SRAM.
      - ``signoff run signoff/sounder.toml --only power,ir`` on the
        workload, before and after gating
-     - not run yet (needs the routed design)
+     - run F2, gated SRAM clocks only (no ungated run): macro_power_mw
+       38.2 of 56.3 mW on the workload, ir_drop_pct 0.98 (6.9 mV) with
+       ideal supplies at the M9 pins; ``power`` and ``ir`` passed
    * - R11
      - The station table was 500 cells per context in one row of the
        budget and 700 in the next, and the registers listed came to about
@@ -136,7 +141,12 @@ recomputed and found sound. The fixes are in *Sounder plan* and
      - The offset is planned at the fast corner, at least 25 ps, and hold
        buffers take the rest.
      - first clock-tree run (hold to the SRAM pins at the fast corner)
-     - not run yet (needs the clock tree)
+     - run F2 after routing, fast corner, extracted: every SRAM input
+       meets hold, worst +2.0 ps at ``chain[2].u_ram_p1_h1`` (make
+       sram-hold). The SRAMs are clocked 32 to 48 ps ahead of their
+       channel's mean at the fast corner, so the 25 ps is met, but at the
+       slow corner the offset does not grow as planned, and the whole
+       spread is 89.2 ps against 80 ps (runs/route.rst)
    * - S1
      - A PPDU that is missing or cut short leaves the sounder waiting in
        armed or receive, or lets the next PPDU's symbols finish the old

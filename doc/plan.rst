@@ -512,3 +512,23 @@ in the scan netlist against 6,100 um2, and about 12,050 flops against
 defined and 72.5% as sign-off's utilisation_pct counts it at the
 floorplan (54.4% and 73.4% once placed). The outline is
 fixed at RTL freeze.
+
+RTL freeze
+----------
+
+The RTL is frozen at its state in commit be7aa54, and the outline with
+it. The first routed run (F2 in runs/) called for no RTL change: the
+bench, the gate-level runs on both netlists, equivalence, the RTL
+comparison and the structure and crossing checks all pass on its netlist.
+Its misses are in the flow (see signoff/pending).
+
+=========================================  ============================
+Item                                       Frozen value
+=========================================  ============================
+Die                                        409.536 x 71.82 um, 29,413 um2
+Core                                       405.216 x 67.5 um, 27,352 um2
+Utilization as defined, floorplan          52.9%
+Utilization as defined, routed (F2)        58.8%
+utilisation_pct, floorplan                 72.5%
+utilisation_pct, routed (F2)               76.0%
+=========================================  ============================

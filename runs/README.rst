@@ -5,7 +5,8 @@ One row per run that decided something. Stage is the last stage the run
 reached. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV
 derates and 30 ps setup uncertainty, with ideal clocks before the clock
 tree. Hold, overflow and DRC are filled in once the run reaches the stage
-that measures them.
+that measures them. (ext.) marks figures from extracted parasitics at
+sign-off.
 
 =====  ==============  =========  =========  ==========  ========  ==============  =====  =========================
 Run    Commit          Stage      WNS (ps)   TNS (ps)    Hold      Overflow        DRC    Standard-cell area (um2)
@@ -21,13 +22,28 @@ C0     7e7cf79         stock CTS  +1.34      0           -116 ps   not run      
                        the flow)                         found)
 C2     7e7cf79 with    own CTS    -14.2      -51.7       +6.5 ps   not run         not    62,897 cells (no taps)
        flow/cts*       stage                                                        run
+C4     6bffc53         own CTS    +38.8      0           +6.3 ps   not run         not    63,442 cells (no taps)
+                       stage                             (9,568                    run
+                                                         buffers)
+C8     c7a6b38         own CTS    +9.4       0           +8.4 ps   not run         not    55,625 cells (no taps)
+                       stage,                            (1,747                    run
+                       trim                              buffers)
+F1     6bffc53         detailed   +5.7       0           +10.0 ps  0 at global     8 at   not read
+                       route,     (global                (global   route           stop
+                       stopped    route)                 route)
+F2     c7a6b38         sign-off   -0.9       -0.9        +2.0 ps   0 at global     0      9,443 (55,772 cells)
+                       (OPEN)     (ext.)     (ext.)      (ext.)    route
 =====  ==============  =========  =========  ==========  ========  ==============  =====  =========================
 
 Records: placement.rst (P1 to P3), cts_stock.rst (C0), cts_trunk.rst (C1 to
 C3; C1 and C3 stopped on the hold buffer limit and are in the record
-only).
+only), cts_round2.rst (C4 to C8; C5 to C7 are in the record only),
+route.rst (F1, F2).
 
-The layout picture placed.png is drawn from the P3 database by
-scripts/layout_boxes.tcl and scripts/layout_picture.py (cells coloured by
-unit, where the flattened netlist keeps the unit in the name; SRAMs black,
-taps light grey, unnamed cells mid grey).
+The layout pictures placed.png (P3) and routed.png (F2, fill cells left
+out) are drawn from the databases by scripts/layout_boxes.tcl and
+scripts/layout_picture.py (cells coloured by unit, where the flattened
+netlist keeps the unit in the name; SRAMs black, taps light grey, unnamed
+cells mid grey). routed_wires.png is the final report's routing image of
+F2, written by OpenROAD in the flow's final step and reduced to 1,600
+pixels and 64 colours with ImageMagick.

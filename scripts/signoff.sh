@@ -12,8 +12,10 @@ mkdir -p build/own
 
 # SIGN-OFF
 # OWN_ONLY=1 takes the verdict of the last run and repeats our own checks.
+# SIGNOFF_ARGS=--record writes runs/signoff.csv.
 if [ "${OWN_ONLY:-0}" != 1 ]; then
-  signoff run signoff/sounder.toml -D run="$RUN" --out "$OUT" -j "${SIGNOFF_CORES:-8}" | tee build/own/signoff.log
+  signoff run signoff/sounder.toml -D run="$RUN" --out "$OUT" -j "${SIGNOFF_CORES:-8}" ${SIGNOFF_ARGS:-} \
+    | tee build/own/signoff.log
 fi
 verdict=$(tail -n 1 build/own/signoff.log)
 

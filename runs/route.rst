@@ -1,0 +1,167 @@
+Routed runs
+===========
+
+F1 and F2 take the P3 placement (commit cfca69a) through the clock tree,
+global route and detailed route in make's flow. Figures are at the slow
+corner for setup and at the fast corner for hold, with the stage's 10 ps
+hold margin in the flow. Sign-off figures are extracted, in every mode and
+corner.
+
+F1: the first tree through routing
+----------------------------------
+
+F1 took P3 through the clock-tree stage of commit 6bffc53 (the C2 settings
+with ``repair_design`` ahead of setup repair), global route and detailed
+route on 8 threads. The tree stage gave +38.8 ps of setup at the slow
+corner and +6.3 ps of hold at the fast corner with 9,568 hold buffers
+(63,442 cells without taps). Global route closed without overflow (24%
+of the derated resources used), repaired 507 hold endpoints with 513
+buffers and ended at +5.7 ps of setup and +10.0 ps of hold.
+
+Detailed route did not converge in the time we gave it::
+
+    iteration   0   21,892 violations   25 min
+    iteration   1    2,913              33 min
+    iteration   2    1,812              23 min
+    iteration   3       74              15 min
+    iteration   4        8              14 min
+    iteration   5        8               1 min
+
+We stopped it in iteration 6, after 1 h 55 min, to free its 23 GB for F2,
+so F1 wrote no routed database. The eight that were left are shorts and
+spacing misses on M1 and M3 between signal wires and the VDD and VSS via
+stacks of the grid (report of iteration 5).
+
+F2: the trimmed tree through sign-off
+-------------------------------------
+
+F2 took the same P3 placement through the stage of commit c7a6b38 (run C8
+of runs/cts_round2.rst: trim, SRAM offset and scan order), then global
+route, detailed route, fill, the final views and GDS, on 8 threads. The
+clock-tree stage repeated C8 exactly: +9.4 ps of setup, +8.4 ps of hold,
+1,747 hold buffers and 55,625 cells without taps.
+
+Global route closed without overflow (24.5% of the derated resources
+used)::
+
+    [INFO RSZ-0034] Found 4 slew violations.
+    [INFO RSZ-0038] Inserted 7 buffers in 4 nets.
+    [INFO RSZ-0094] Found 2 endpoints with setup violations.
+    [INFO RSZ-0046] Found 144 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 154 hold buffers.
+    globalroute__timing__setup__ws: 1.28064
+
+Detailed route converged in 1 h 56 min, peak 24 GB::
+
+    iteration   0   22,538 violations   24 min
+    iteration   1    3,259              34 min
+    iteration   2    2,264              28 min
+    iteration   3       39              17 min
+    iteration   4        1               3 min
+    iteration   5        1               0 min
+    iteration   6        0               6 min
+
+Antenna checks found no violation after global and detailed route. The
+final database has 55,772 standard cells without taps (59,693 with them)
+and 9,443 um2 of standard-cell area, 8% more than at placement.
+
+Sign-off of F2
+--------------
+
+``make signoff`` on the F2 database ran sign-off in both modes at the SS,
+TT and FF corners and then our own checks. Sign-off ends SIGNOFF OPEN,
+with three checks failing, all of them listed in signoff/pending::
+
+    FAIL  electrical   7 of 13 items passed
+            fail slew/func/SS: 61 pins over; worst u_sweep.u_array_gate.u_icg_clone361/SE 1.031 ns (at most 0.32)
+    FAIL  slack        35 of 36 items passed
+            fail setup/func/SS: -0.000855 ns (at least 0), chain[2].u_group_sum.sum_i[1]$_DFFE_PP_/QN
+            to chain[2].u_despreader.write_data[1][76]$_DFF_P_/D; 1 of 25761 endpoints miss
+    FAIL  clocks       14 of 16 items passed
+            fail slew/func/TT: 65.414 ps (at most 60), u_sweep.request_stream[4]$_DFF_P_/CLK; 6 of 12046 pins over
+    PASS  routing      5 of 5 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  gatesim      22 of 22 items passed
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+    figures: ... cell_area_um2=9442.7 wire_length_um=4.3094e+05 power_mw=56.298 period_ns=1
+             setup_slack_ns=-0.000855 hold_slack_ns=0.001966 ...
+
+Power on the workload is 56.3 mW, 38.2 mW of it in the SRAMs, and the
+static drop is 0.98% (6.9 mV). Sign-off's own clock_skew_ns figure is
+66.5 ps, over registers, and port_skew_ns 23.9 ps.
+
+A first run also failed ``record``, because runs/signoff.csv did not
+exist yet. The run recorded here wrote it (``SIGNOFF_ARGS=--record``)::
+
+    SIGNOFF OPEN sounder (not signed off): 25 passed; open: slack, clocks, electrical;
+    not applicable: frozen, antenna, rebuilt, levels, faults, record The DRC deck ran on 66 of the die's 328 windows, as
+sign-off draws them, and the IR drop is static with the supplies ideal
+at the M9 pin shapes.
+
+Causes:
+
+* Scan-enable slew. Each clock gate clone takes its gate's SE net, so the
+  clones of the squaring array's gate all hang on the one SE net of that
+  gate, and 51 of the 61 pins over are those SE pins. The tree stage's
+  ``repair_design`` left that net unbuffered, most likely because the
+  functional SDC holds scan_en at 0 (not yet confirmed). The clone step
+  has to buffer the SE nets itself.
+* Setup. The miss is 0.9 ps on one despreader write-data path, the same
+  group of paths that lost margin when the SRAM offset was tightened
+  (runs/cts_round2.rst). It is small enough for an ECO on the routed
+  database, which the flow does not have yet.
+* Clock-pin slew. Six register clock pins, the worst
+  ``u_sweep.request_stream[4]``, see up to 65.4 ps at TT. Their leaf
+  nets have not been read yet.
+* Clock spread. Our own check reads 89.2 ps at SS over every clk sink,
+  66.5 ps without the SRAMs, and 77.2 ps at FF. The SRAMs are the
+  earliest sinks at SS, 32 to 48 ps ahead of their channel at FF::
+
+      clock_skew: clk slow insertion min 456.2 mean 510.7 max 545.4 ps over 12005 sinks (16 SRAMs)
+      clock_skew: clk slow spread 89.2 ps, earliest chain[3].u_ram_p0_h0.u_mem/clk,
+                  latest chain[3].u_group_sum.sum_i[0]$_DFFE_PP_/CLK
+      clock_skew: FAIL clk spread 89.2 ps at the slow corner exceeds 80 ps
+
+  The trim of the tree stage held 80.0 ps at the placement estimate.
+  Why the SRAM branches (an ICGx1 into each SRAM pin) came out earlier
+  against the rest after routing has not been analysed.
+* Correlation at global route. Against the extraction, 176 of the 200
+  worst setup endpoints lie within 25 ps and 53.2% of the 5,841 nets over
+  20 um within 10% of their capacitance (median ratio 0.99, 5th to 95th
+  percentile 0.79 to 1.35). That is with the RC fitted to this same
+  extraction (flow/layer_rc.tcl), so the spread is in the estimate's
+  lengths, not in the per-layer values.
+
+Our own checks on F2:
+
+=====================  ======  =====================================================
+Check                  Result  Figure
+=====================  ======  =====================================================
+check_cells            pass    55,772 cells without taps, SLVT 11.2%
+check_floorplan        pass    58.8% as defined, utilisation_pct 76.0%, centre 65.1%
+clock_skew             miss    89.2 ps at SS, 77.2 ps at FF
+sram_hold              pass    worst +2.0 ps at chain[2].u_ram_p1_h1 wd_in[25]
+stage_margins          pass    placement +84.5, clock tree +9.4, global route +1.3 ps
+correlation            miss    176 of 200 endpoints, 53.2% of nets
+scan_flush             pass    8 chains, 12,046 scan flops, final netlist
+xcheck                 pass    four-state run on the RTL
+=====================  ======  =====================================================
+
+Each check's bad input also failed as it should.
+
+==============================  ==============  ==============
+Figure                          F1              F2
+==============================  ==============  ==============
+Hold buffers at the tree        9,568           1,747
+Setup WNS at global route       +5.7 ps         +1.3 ps
+Cells at global route (taps)    67,885          59,709
+Detailed route                  stopped at 8    0 violations
+                                after 1 h 55    in 1 h 56
+Extracted setup WNS             not reached     -0.9 ps
+Extracted hold WNS              not reached     +2.0 ps
+==============================  ==============  ==============
+
+Not run or not checked: an ECO after routing, the resets after a scan
+shift, capture-mode scan, and IR drop with real bump positions.
