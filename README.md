@@ -84,11 +84,17 @@ Open (each in signoff/pending):
 * Clock-pin slew of 65.4 ps at TT on six pins, against 60 ps.
 * Clock spread within clk: 89.2 ps at SS against 80 ps.
 * Correlation at global route: the estimate misses both bars, also with
-  the fitted RC (flow/layer_rc.tcl). The fitted RC is committed but not
-  yet used by the flow's estimates.
-* Stage margins were set from the same run that they are checked on.
+  the fitted RC (flow/layer_rc.tcl).
 
-## Use
+Open, not in sign-off's terms:
+
+* The fitted RC is committed but not yet used by the flow's estimates.
+* The stage margins were set from the same run that they are checked on.
+* The plan's own clock trunk to a centre root was not built; the stock
+  tree with our trim stands in its place (doc/plan.rst, Clock tree).
+* Hold repair never chooses the freed HB delay cells, and about 470 hold
+  buffers sit behind the tone input ports.
+
 ## Use
 
 The tools come with the machine: `signoff` (the project's sign-off; only
