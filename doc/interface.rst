@@ -31,7 +31,7 @@ scan_out       out   8      --       scan chain outputs
 
 Every input is sampled on the rising edge of its clock and every output
 changes after the rising edge of its clock. The tone bus has no
-backpressure. The sizing parameter ``STATIONS`` (station contexts, 16 in
+backpressure. The sizing parameter ``STATIONS`` (station contexts, 14 in
 this build, 12 to 20 accepted) bounds the station and RU counts below.
 
 Tone bus

@@ -3,7 +3,7 @@ import sys
 from dataclasses import dataclass, field
 
 # CONSTANTS
-STATIONS = 16
+STATIONS = 14
 SYMBOL_TONES = 2048
 GROUPS = 512
 CHAINS = 4

@@ -1,6 +1,6 @@
 // Configuration packet decoder and checker of the sounder.
 module config_decoder #(
-  parameter STATIONS = 16
+  parameter STATIONS = 14
 ) (
   input  wire         clk,
   input  wire         rst,

@@ -1,6 +1,6 @@
 // Correction engine: SNR, MCS and power correction per station, and the record stream.
 module correction_engine #(
-  parameter STATIONS = 16
+  parameter STATIONS = 14
 ) (
   input  wire         clk,
   input  wire         rst,

@@ -1,6 +1,6 @@
 // RU allocation table and the two tone walkers that tag tones with their station.
 module ru_map #(
-  parameter STATIONS = 16
+  parameter STATIONS = 14
 ) (
   input  wire        clk,
   input  wire        rst,

@@ -1,6 +1,6 @@
 // Uplink OFDMA trigger-based sounding analyzer of one 160 MHz radio.
 module sounder #(
-  parameter STATIONS = 16
+  parameter STATIONS = 14
 ) (
   input  wire        clk,
   input  wire        rst_n,

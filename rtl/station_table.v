@@ -1,6 +1,6 @@
 // Station contexts: configuration and accumulated noise, groups and stream powers.
 module station_table #(
-  parameter STATIONS = 16
+  parameter STATIONS = 14
 ) (
   input  wire        clk,
   input  wire        rst,
