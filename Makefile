@@ -10,13 +10,17 @@ REPORTS  = $(RUN_DIR)/reports/asap7/sounder/base
 STAMPS   = $(RUN_DIR)/stamps
 TECH_DIR = build/tech/asap7
 
+# Setup margin of a stage in ps, from flow/margins.txt
+margin = $(shell awk '$$1 == "$(1)" { print $$2 }' flow/margins.txt)
+
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 DONT_USE  := $(shell cat flow/cells/dont_use.txt)
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(RUN_DIR) \
-	SOUNDER_ROOT=$(CURDIR) NUM_CORES=8 \
-	RTL_FILES="$(RTL_FILES)" DONT_USE_CELLS="$(DONT_USE)"
+	SOUNDER_ROOT=$(CURDIR) PLATFORM_DIR=$(CURDIR)/$(TECH_DIR) NUM_CORES=8 \
+	RTL_FILES="$(RTL_FILES)" DONT_USE_CELLS="$(DONT_USE)" \
+	PLACE_SETUP_MARGIN=$(call margin,placement) CTS_SETUP_MARGIN=$(call margin,clock_tree)
 
 # Runs a stage when the content of its inputs differs from its last run.
 # $(1) stage, $(2) inputs, $(3) commands
@@ -25,7 +29,7 @@ define stage
 	  echo "$(1): inputs unchanged"; \
 	else \
 	  rm -f $(STAMPS)/$(1); \
-	  $(3); \
+	  { $(3); } || exit 1; \
 	  $(STAMP) write $(STAMPS)/$(1) "$(DONT_USE) $(RTL_FILES)" $(2); \
 	fi
 endef
@@ -39,7 +43,7 @@ TECH_FILES = $(addprefix $(TECH_DIR)/,config.mk setRC.tcl fastroute.tcl make_tra
 
 tech:
 	$(call stage,tech,flow/make_tech.sh $(FLOW_HOME)/platforms/asap7/config.mk \
-	  $(FLOW_HOME)/platforms/asap7/setRC.tcl $(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl, \
+	  $(FLOW_HOME)/platforms/asap7/setRC.tcl $(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl flow/layer_rc.tcl, \
 	  bash flow/make_tech.sh $(TECH_DIR))
 
 # SYNTHESIS
@@ -66,7 +70,7 @@ floorplan: synth
 
 # PLACEMENT
 PLACE_INPUTS = $(RESULTS)/2_floorplan.odb flow/config.mk flow/place.mk flow/scan_stitch.tcl flow/trace.tcl \
-	flow/global_connect.tcl flow/pre_resize.tcl flow/post_resize.tcl flow/post_place.tcl
+	flow/global_connect.tcl flow/port_buffers.tcl flow/pre_resize.tcl flow/post_resize.tcl flow/post_place.tcl flow/margins.txt
 
 place: floorplan
 	$(call stage,place,$(PLACE_INPUTS), $(ORFS) do-place)
@@ -123,17 +127,17 @@ early: place
 	signoff run signoff/sounder.toml --early $(RESULTS)/3_place.odb --out build/signoff/early -j 8
 
 # CLOCK TREE
-CTS_INPUTS = $(RESULTS)/3_place.odb flow/config.mk flow/cts.mk flow/cts.tcl flow/cts_gates.tcl flow/cts_skew.tcl flow/scan_order.tcl \
-	flow/cts_repair.tcl flow/cts_report.tcl constraints
+CTS_INPUTS = $(RESULTS)/3_place.odb flow/config.mk flow/cts.mk flow/cts.tcl flow/cts_gates.tcl flow/cts_trunk.tcl flow/sram_map.tcl flow/cts_skew.tcl flow/scan_order.tcl \
+	flow/cts_repair.tcl flow/cts_hold.tcl flow/cts_report.tcl flow/margins.txt constraints
 
 cts: place
 	$(call stage,cts,$(CTS_INPUTS), $(ORFS) do-cts)
 
 # GLOBAL ROUTE
-GRT_INPUTS = $(RESULTS)/4_cts.odb flow/config.mk flow/route.mk
+GRT_INPUTS = $(RESULTS)/4_cts.odb flow/config.mk flow/route.mk flow/margins.txt
 
 grt: cts
-	$(call stage,grt,$(GRT_INPUTS), $(ORFS) do-5_1_grt)
+	$(call stage,grt,$(GRT_INPUTS), $(ORFS) SETUP_SLACK_MARGIN=$(call margin,global_route) do-5_1_grt)
 
 # DETAILED ROUTE AND FILL
 ROUTE_INPUTS = $(RESULTS)/5_1_grt.odb flow/config.mk flow/route.mk
@@ -144,7 +148,7 @@ route: grt
 # FINAL VIEWS AND GDS
 FINAL_INPUTS = $(RESULTS)/5_route.odb flow/config.mk flow/route.mk
 
-final: route
+final: eco
 	$(call stage,final,$(FINAL_INPUTS), $(ORFS) do-finish do-gds)
 
 # SIGN-OFF
@@ -164,6 +168,8 @@ include tb/xcheck.mk
 include tb/scan.mk
 include scripts/post_route.mk
 include scripts/rc.mk
+include scripts/views.mk
+include flow/eco.mk
 
 .PHONY: ci
 ci:

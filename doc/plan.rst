@@ -333,15 +333,20 @@ Clock tree
   80 ps skew limit.
 * clk_mac has a small tree at the south centre, fed from its west pin.
 
-The tree as built differs from this plan. No own trunk was drawn. The
-stock builder grows the tree from the west pin, with every clock gate over
-32 registers split into clones at the centre of their share. Our stage
-then moves each clock group more than 18 ps from the median onto a nearby
-tap of the tree, moves each SRAM's gate onto a tap that clocks the SRAM
-about 30 ps ahead of its channel at the fast corner, and stitches the scan
-chains again in an order that follows the tree (runs/cts_round2.rst). The
-SRAM offset then shrinks at the slow corner rather than growing, because
-the ICGx1 that drives each SRAM pin slows more than the tree does.
+The tree as built differs from this plan in who draws the trunk. The
+stock builder buffers the west pin's net to a root at the centre (two
+repeaters) and grows a balanced H-tree from there, every clock gate over 32
+registers split into clones at the centre of their share. Our own trunk
+with four taps (flow/cts_trunk.tcl, off by default) was tried and left the
+gated branches unbalanced, because the builder balances only within the
+nets that it is given (runs/cts_round3.rst). The tree buffers are SLVT, and
+each SRAM gate is an ICGx3, so that the SRAM branch scales with the rest of
+the tree between corners. Our stage then moves each clock group more than
+15 ps from the median onto a nearby tap of the tree, moves each SRAM's gate
+onto a tap that clocks the SRAM about 20 ps ahead of its channel at the
+fast corner, and stitches the scan chains again in an order that follows
+the tree (runs/cts_round2.rst, runs/cts_round3.rst). Hold cells take the
+rest of the SRAM input hold.
 
 Power grid
 ----------
@@ -369,9 +374,9 @@ activity by sign-off's power and IR checks.
 Scan
 ----
 
-* Full scan in 8 chains. Chain 7 holds the clk_mac registers (about 60
-  flops) and chains 0 to 6 share the clk registers evenly, about 1,320
-  flops each at STATIONS = 16. Chains never mix the two clocks, so no
+* Full scan in 8 chains. Chain 7 holds the clk_mac registers (57 flops)
+  and chains 0 to 6 share the clk registers evenly, 1,633 or 1,634 flops
+  each at STATIONS = 14 (run S14). Chains never mix the two clocks, so no
   lockup latch is needed.
 * Flops are mapped so that each has a scan twin, swapped to SDFH cells
   after the floorplan and stitched by placement after global placement by
@@ -413,12 +418,15 @@ correction                   10                  correction pipeline of one stat
 FIFO                         11                  write pointer register, pointer synchronizer
                                                  (up to three clk_mac periods), port register
 records                      2.5 x STATIONS      one record per clk_mac cycle
-total                        2,092 + 2.5 x       about 2,130 at 16 and 2,140 at 20
+total                        2,092 + 2.5 x       about 2,127 at 14 and 2,142 at 20
                              STATIONS
 ===========================  ==================  ==============================================
 
 The margin is at least 58 cycles at STATIONS = 20. No term rests on the
-SRAM timing beyond its fitting inside one cycle.
+SRAM timing beyond its fitting inside one cycle. At STATIONS = 14 the
+``workload`` run of the bench measures 2,132 cycles
+(``bench_latency_cycles``, *Verification*, section Results), 68 cycles
+inside the limit.
 
 Flops and cells
 ~~~~~~~~~~~~~~~
@@ -441,9 +449,12 @@ total                                       about 9,300  with synchronizers and 
 ==========================================  ===========  ================================================
 
 One station context is about 220 flops and 600 cells, with four 42-bit
-adds, one 27-bit add and its clear. The synthesized netlist comes to about
-35,000 cells at STATIONS = 16 and about 38,000 at 20. Placement, repair
-and hold buffers bring the placed design near 50,000 cells.
+adds, one 27-bit add and its clear. We estimated the synthesized netlist
+at about 35,000 cells at STATIONS = 16 and about 38,000 at 20, and
+placement, repair and hold buffers to bring the placed design near 50,000
+cells. These first estimates at the planned value set the first outline
+below. The measured figures and the value built are given under Station
+contexts.
 
 Area and outline
 ~~~~~~~~~~~~~~~~
@@ -495,40 +506,71 @@ global route     +1.3 ps     2.1 ps           15 ps
 Station contexts
 ~~~~~~~~~~~~~~~~
 
-STATIONS = 16 is the planned value, and 12 to 20 are accepted. The latency
-holds at 20, so the choice rests on size: we take the value whose placed
-design comes nearest 50,000 cells.
+STATIONS = 16 was the planned value, and 12 to 20 are accepted. The
+latency holds at 20, so the choice rests on size: we take the value whose
+placed design comes nearest 50,000 cells. The design is built at
+STATIONS = 14.
 
 The first synthesis at 16 (Yosys stat mapped to the slow-corner library)
 gave 44,163 cells and 12,078 flops, and 45,956 cells and 13,186 flops at 20,
-so a context costs about 450 cells and 280 flops. The first placement at 16
-(run P3 in runs/) has 51,125 standard cells without taps. Each step of four
-contexts moves that by about 2,000 cells, so 16 is the nearest and is kept.
+so a context costs about 450 cells and 280 flops.
 
 The synthesized design is larger than the first estimate above: 8,486 um2
 in the scan netlist against 6,100 um2, and about 12,050 flops against
-9,300. The outline was therefore redrawn from the scan netlist at the same
-52% definition: the core is 405.2 x 67.5 um (6.0:1), which gives 52.9% as
-defined and 72.5% as sign-off's utilisation_pct counts it at the
-floorplan (54.4% and 73.4% once placed). The outline is
-fixed at RTL freeze.
+9,300. The outline was therefore redrawn from the scan netlist at 16, at
+the same 52% definition: the core is 405.2 x 67.5 um (6.0:1). The outline
+is fixed at RTL freeze.
+
+We then placed the design at 16 and at 14 with the placement settings of
+the closure flow, on the frozen outline. The synthesis figures are from
+the same flow's flattened synthesis, without macros and before the scan
+swap. It maps to more cells than the per-module statistics of the first
+synthesis. Utilization is as defined above, with sign-off's
+utilisation_pct in parentheses.
+
+=================================  ===============  ===============
+Figure                             STATIONS = 16    STATIONS = 14
+=================================  ===============  ===============
+Run                                C1               S14
+Cells at synthesis                 51,048           49,939
+Flops at synthesis                 12,046           11,492
+Clock gates at synthesis           125              115
+Placed cells, taps excluded        51,285           50,119
+Utilization, floorplan             52.9% (72.5%)    51.1% (71.5%)
+Utilization, placed                54.4% (73.4%)    52.6% (72.4%)
+=================================  ===============  ===============
+
+A context costs about 583 placed cells, so 13 would place near 49,540
+cells and 15 near 50,700. 14 is the nearest to 50,000, and STATIONS is 14
+in every module. The outline was kept as frozen, and 51.1% at the
+floorplan is the starting utilization at 14. An earlier reading of the
+first placement at 16 (run P3, 51,125 cells) kept 16 by comparing steps of
+four contexts. Counted per context, 14 is nearer.
 
 RTL freeze
 ----------
 
-The RTL is frozen at its state in commit be7aa54, and the outline with
-it. The first routed run (F2 in runs/) called for no RTL change: the
-bench, the gate-level runs on both netlists, equivalence, the RTL
-comparison and the structure and crossing checks all pass on its netlist.
-Its misses are in the flow (see signoff/pending).
+The RTL was frozen at its state in commit be7aa54, and the outline with
+it. The first routed run (F2 in runs/, STATIONS = 16) called for no RTL
+change: the bench, the gate-level runs on both netlists, equivalence, the
+RTL comparison and the structure and crossing checks all pass on its
+netlist. Its misses are in the flow (see signoff/pending).
+
+The freeze was reopened once, to set the default of STATIONS from 16 to 14
+in ``sounder`` and in the four modules that take it, because 14 places
+nearest the 50,000-cell target (Station contexts). No logic changed and
+the outline stayed as frozen. The test cases were regenerated at 14, and
+the bench, coverage, mutants and the four-state run were repeated on the
+RTL at 14 (*Verification*, section Results). The routed figures below
+are from F2 at 16, since no run at 14 has been routed yet.
 
 =========================================  ============================
 Item                                       Frozen value
 =========================================  ============================
 Die                                        409.536 x 71.82 um, 29,413 um2
 Core                                       405.216 x 67.5 um, 27,352 um2
-Utilization as defined, floorplan          52.9%
+Utilization as defined, floorplan (S14)    51.1%
 Utilization as defined, routed (F2)        58.8%
-utilisation_pct, floorplan                 72.5%
+utilisation_pct, floorplan (S14)           71.5%
 utilisation_pct, routed (F2)               76.0%
 =========================================  ============================

@@ -1,7 +1,7 @@
 # DESIGN
 export DESIGN_NAME     = sounder
 export PLATFORM        = asap7
-export PLATFORM_DIR    = $(SOUNDER_ROOT)/build/tech/asap7
+export PLATFORM_DIR   ?= $(SOUNDER_ROOT)/build/tech/asap7
 export FLOW_DIR        = $(SOUNDER_ROOT)/flow
 export VERILOG_FILES   = $(RTL_FILES)
 export SDC_FILE        = $(SOUNDER_ROOT)/constraints/func.sdc

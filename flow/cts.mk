@@ -1,9 +1,23 @@
 # CLOCK TREE
-export CTS_BUF_LIST         = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L
+# SLVT tree buffers: the builder pads the free registers' tree to match the
+# clock gates and their subtrees, so every buffer level counts twice, and
+# the faster cells take about 40 ps off the insertion delay at the slow
+# corner and 20 ps off the spread.
+export CTS_BUF_LIST         = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE     = 24
 export CTS_CLUSTER_DIAMETER = 40
 export CTS_GATE_FANOUT      = 32
+export CTS_SRAM_GATE        = ICGx3_ASAP7_75t_L
 export PRE_CTS_TCL          = $(FLOW_DIR)/cts.tcl
+
+# TRUNK
+# Buffers every CTS_TRUNK_STEP um from the west pin to the centre root and
+# out to the four taps, with the builder's trees under the taps. A step of 0
+# leaves the whole tree to the builder, which buffers the west pin's net to
+# a root at the centre itself. The own trunk left the gated branches
+# unbalanced (runs/cts_round3.rst), so it is off.
+export CTS_TRUNK_BUFFER     = BUFx12_ASAP7_75t_L
+export CTS_TRUNK_STEP       = 0
 
 # TRIM AFTER THE TREE
 # Register groups outside the window around the median at the slow corner
@@ -11,11 +25,12 @@ export PRE_CTS_TCL          = $(FLOW_DIR)/cts.tcl
 # the fast corner, within CTS_SKEW_LIMIT of the latest register. The limit
 # keeps 8 ps of the 80 ps skew budget for repair and legalisation.
 export CTS_TRIM_BUFFER       = BUFx4_ASAP7_75t_L
-export CTS_TRIM_EARLY        = 18
-export CTS_TRIM_LATE         = 18
-export CTS_SRAM_EARLY        = 30
+export CTS_TRIM_EARLY        = 15
+export CTS_TRIM_LATE         = 15
+export CTS_SRAM_EARLY        = 20
 export CTS_SKEW_LIMIT        = 72
-export CTS_TAP_DISTANCE      = 30
+# Late leaf groups at the west end found no earlier tap within 30 um (C5).
+export CTS_TAP_DISTANCE      = 60
 export CTS_SRAM_TAP_DISTANCE = 100
 export CTS_TAP_WIRE_SLOW     = 0.31
 export CTS_TAP_WIRE_FAST     = 0.19

@@ -76,3 +76,18 @@ foreach gate [$block getInsts] {
 }
 puts "cts_gates: $clones clock gate clones, at most $gate_limit registers each"
 global_connect
+
+# SRAM GATES
+# An ICGx1 that drives an SRAM clock pin (25 fF) on its own slows by 2.2
+# from the fast corner to the slow one, where the tree slows by 1.6, so the
+# SRAM offset set at the fast corner shrank at the slow corner. A larger
+# gate scales with the tree.
+set sram_gate [[ord::get_db] findMaster $::env(CTS_SRAM_GATE)]
+foreach inst [$block getInsts] {
+  if {![string match fakeram* [[$inst getMaster] getName]]} continue
+  set gate [[[$inst findITerm clk] getNet] getFirstOutput]
+  if {$gate eq "NULL" || ![string match ICG* [[[$gate getInst] getMaster] getName]]} {
+    error "cts_gates: [$inst getName] is not clocked by a clock gate"
+  }
+  [$gate getInst] swapMaster $sram_gate
+}

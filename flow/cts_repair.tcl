@@ -15,17 +15,44 @@ estimate_parasitics -placement
 report_clock_skew -setup -scenes slow -digits 1 >> $::env(REPORTS_DIR)/4_cts_skew_built.rpt
 report_clock_skew -hold -scenes fast -digits 1 >> $::env(REPORTS_DIR)/4_cts_skew_built.rpt
 
-# REPAIR
-# Clock gate clones share their gate's enable net, which needs buffering
-# before setup repair can read its slew.
-repair_design -verbose
-repair_timing -setup -repair_tns 100 -verbose
+# SCAN ENABLE TREE
+# The clock gate clones joined their gate's SE net, far from the buffers
+# that placement gave it. The scan_en tree is taken out and built again over
+# every SE pin, with the case analysis lifted, since repair_design leaves a
+# constant net alone. The same repair_design also mends the slews that the
+# clones left on their enable nets.
+proc scan_enable_buffers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {![string match BUFx* [$master getName]] && ![string match HB* [$master getName]]} continue
+    lappend found [$inst getName]
+    set output [$inst findITerm Y]
+    if {[$output getNet] ne "NULL"} {
+      lappend found {*}[scan_enable_buffers [$output getNet]]
+    }
+  }
+  return $found
+}
 
-# The HB delay cells fall under the kit's bar on xp cells. Hold repair may
-# use them, since one of them replaces about three BUFx2.
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-set_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+set scan_enable [[ord::get_db_block] findNet scan_en]
+set scan_buffers [scan_enable_buffers $scan_enable]
+puts "cts_repair: [llength $scan_buffers] buffers in the scan_en tree removed"
+if {[llength $scan_buffers] > 0} {
+  remove_buffers {*}$scan_buffers
+}
+unset_case_analysis [get_ports scan_en]
+repair_design -verbose
+set_case_analysis 0 [get_ports scan_en]
+
+# SETUP
+# The stage ends with its margin of setup slack at the slow corner.
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns 100 -verbose
+
+# HOLD
+source $::env(FLOW_DIR)/cts_hold.tcl
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -107,6 +107,20 @@ proc clock_taps {} {
   return $taps
 }
 
+# A tap below the group itself would close a loop in the tree.
+proc feeds_from {net group} {
+  for {set depth 0} {$net ne "NULL" && $depth < 100} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return 0 }
+    set inst [$driver getInst]
+    if {$inst eq $group} { return 1 }
+    set input [group_input $inst]
+    if {$input eq "NULL"} { return 0 }
+    set net [$input getNet]
+  }
+  return [expr {$net ne "NULL"}]
+}
+
 proc pick_tap {group taps score distance} {
   set iterm [group_input $group]
   set own [$iterm getNet]
@@ -120,7 +134,7 @@ proc pick_tap {group taps score distance} {
     lassign $tap tap_x tap_y slow fast driver
     if {$driver eq $group || $net eq $own} continue
     set span [expr {double(abs($tap_x - $x) + abs($tap_y - $y)) / $dbu}]
-    if {$span > $distance} continue
+    if {$span > $distance || [feeds_from $net $group]} continue
     set value [apply $score [expr {$slow + $::env(CTS_TAP_WIRE_SLOW) * $span - $here_slow}] \
       [expr {$fast + $::env(CTS_TAP_WIRE_FAST) * $span - $here_fast}]]
     if {$value < $best_score} {
@@ -184,6 +198,8 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   }
   set old_nets {}
   foreach move $moves {
+    # Two groups picked in one pass may each take a net below the other.
+    if {[feeds_from [lindex $move 1] [lindex $move 0]]} continue
     lappend old_nets [[group_input [lindex $move 0]] getNet]
     move_group {*}$move
   }
@@ -260,6 +276,8 @@ for {set pass 1} {$pass <= 5} {incr pass} {
   }
   set old_nets {}
   foreach move $moves {
+    # Two groups picked in one pass may each take a net below the other.
+    if {[feeds_from [lindex $move 1] [lindex $move 0]]} continue
     lappend old_nets [[group_input [lindex $move 0]] getNet]
     move_group {*}$move
   }

@@ -42,11 +42,17 @@ set_routing_layers -clock M4-M7
 TCL
 
 # LAYER RC
-# The kit gives M8 and M9 no resistance, which stops power analysis (PSM-0021).
-# Values are those of the extraction rules. Clock nets are estimated on M5,
-# where the tree is routed, in place of the kit's average of 51 ohm/um.
+# Wires are estimated with the per-layer values fitted to an extraction of a
+# routed run (flow/layer_rc.tcl). Clock wires take the fitted M5 values, the
+# layer that the tree is routed on, in place of the fitted average, which
+# counts the leaf vias of short clock nets. The kit gives M8 and M9 no
+# resistance, which stops power analysis (PSM-0021). Their values are those
+# of the extraction rules.
+layer_rc=$(dirname "$0")/layer_rc.tcl
+test -f "$layer_rc" || { echo "make_tech: $layer_rc is missing" >&2; exit 1; }
 {
-  grep -v '^set_wire_rc -clock' "$kit/setRC.tcl"
+  grep -v '^set_wire_rc' "$kit/setRC.tcl"
+  grep '^set_' "$layer_rc" | grep -v '^set_wire_rc -clock'
   echo "set_layer_rc -layer M8 -resistance 8.4E-03"
   echo "set_layer_rc -layer M9 -resistance 8.9E-03"
   echo "set_wire_rc -clock -layer M5"

@@ -53,6 +53,7 @@ proc clock_path {inst} {
   set path {}
   set net [[$inst findITerm CLK] getNet]
   while {$net ne "NULL"} {
+    if {[llength $path] > 100} { error "scan_order: the clock path of [$inst getName] loops" }
     set path [linsert $path 0 $net]
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} break

@@ -36,6 +36,29 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 annotate $stage
 
+# WORST PATHS
+# With PATHS naming a file of endpoints, the session writes the worst setup
+# path to each of them as JSON and nothing else (make rc-split).
+if {[info exists ::env(PATHS)]} {
+  set endpoints {}
+  set handle [open $::env(PATHS)]
+  while {[gets $handle name] >= 0} {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $name]
+    }
+    if {$pin eq ""} {
+      error "correlation: endpoint $name of $::env(PATHS) not found"
+    }
+    lappend endpoints $pin
+  }
+  close $handle
+  report_checks -to $endpoints -path_delay max -group_path_count [llength $endpoints] -endpoint_path_count 1 \
+    -format json > $::env(OUTPUT)
+  puts "correlation: wrote [llength $endpoints] paths to $::env(OUTPUT)"
+  exit
+}
+
 # ENDPOINT SLACK AND NET CAPACITANCE
 set table [open $::env(OUTPUT) w]
 puts $table "units\t[sta::unit_scale time]"

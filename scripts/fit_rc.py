@@ -241,7 +241,12 @@ def main():
 
     # CAPACITANCE AGAINST THE GLOBAL-ROUTE ESTIMATE
     # The global route takes other layers and lengths than the router, so
-    # this fit is made on the lengths that the estimate itself counts.
+    # this fit is made on the lengths that the estimate itself counts. Only
+    # signal nets over LONG_NET enter it. On shorter nets most of the
+    # estimate's M2 is the stub from each pin to its gcell centre, and fitted
+    # on them M2 came out low enough to make long M2 nets read 14% light.
+    # Clock nets are left out because the tree's spaced rule is not in the
+    # estimate.
     if estimate is not None:
         matched = numpy.array([name in estimate for name in names])
         print(f"fit_rc: {matched.sum()} nets matched in the global-route estimate, {(~matched).sum()} not found")
@@ -251,8 +256,32 @@ def main():
         estimated = numpy.array([[estimate[name].get(layer, 0.0) for layer in metals]
                                  for name, found in zip(names, matched) if found])
         estimated_total = estimated.sum(axis=0)
-        estimated_enough = [value >= max(FIT_LENGTH, FIT_SHARE * estimated_total.sum()) for value in estimated_total]
-        grt_values, grt_model, grt_kept = fit(estimated, capacitance[matched], metals, kit_cap, estimated_enough)
+        chosen = (total[matched] > LONG_NET) & ~clock[matched]
+        chosen_total = estimated[chosen].sum(axis=0)
+        estimated_enough = [value >= max(FIT_LENGTH, FIT_SHARE * chosen_total.sum()) for value in chosen_total]
+        grt_values, _, grt_kept = fit(estimated[chosen], capacitance[matched][chosen], metals, kit_cap,
+                                      estimated_enough)
+        grt_model = estimated @ numpy.array([grt_values[layer] for layer in metals])
+        print(f"fit_rc: capacitance on global-route length fitted on {chosen.sum()} signal nets over {LONG_NET:g} um")
+
+    # RESISTANCE AGAINST THE GLOBAL-ROUTE ESTIMATE
+    # The router lays 2.3 times the estimate's V2 vias and 3.3 times its V3,
+    # while the estimate counts 1.8 V1 per pin. Resistance is therefore
+    # fitted on the estimate's own lengths and vias, on the same nets as its
+    # capacitance.
+    if estimate is not None:
+        absent = [cut for cut, count in zip(cuts, via_total) if count and cut not in estimate[names[0]]]
+        if absent:
+            print(f"fit_rc: FAIL the global-route estimate has no via count for {' '.join(absent)}")
+            return 1
+        estimated_vias = numpy.array([[estimate[name].get(cut, 0.0) for cut in cuts]
+                                      for name, found in zip(names, matched) if found])
+        estimated_via_total = estimated_vias.sum(axis=0)
+        estimated_via_enough = [value >= 100 for value in estimated_vias[chosen].sum(axis=0)]
+        counts = numpy.hstack([estimated, estimated_vias])
+        grt_res_values, _, grt_res_kept = fit(counts[chosen], resistance[matched][chosen], metals + cuts, kit_res,
+                                              estimated_enough + estimated_via_enough)
+        grt_res_model = counts @ numpy.array([grt_res_values[name] for name in metals + cuts])
 
     # WIRE AVERAGES
     signal_cap = average(total[~clock], capacitance[~clock])
@@ -265,17 +294,29 @@ def main():
     heading = f"  {'layer':6} {'routed um':>10} {'C fF/um':>10}"
     if estimate is not None:
         heading += f" {'grt um':>10} {'C at grt':>10}"
-    print(heading + f" {'kit C':>10} {'R kohm/um':>10} {'kit R':>10}")
+    heading += f" {'kit C':>10} {'R kohm/um':>10}"
+    if estimate is not None:
+        heading += f" {'R at grt':>10}"
+    print(heading + f" {'kit R':>10}")
     for index, layer in enumerate(metals):
         row = f"  {layer:6} {layer_total[index]:10.1f} {cap_values[layer]:10.4g}{'*' if layer in cap_kept else ' '}"
         if estimate is not None:
             row += f"{estimated_total[index]:10.1f} {grt_values[layer]:10.4g}{'*' if layer in grt_kept else ' '}"
-        print(row + f"{kit_cap[layer]:10.4g} {res_values[layer]:10.4g}{'*' if layer in res_kept else ' '}"
-              f"{kit_res[layer]:10.4g}")
+        row += f"{kit_cap[layer]:10.4g} {res_values[layer]:10.4g}{'*' if layer in res_kept else ' '}"
+        if estimate is not None:
+            row += f"{grt_res_values[layer]:10.4g}{'*' if layer in grt_res_kept else ' '}"
+        print(row + f"{kit_res[layer]:10.4g}")
     for index, cut in enumerate(cuts):
         if via_total[index]:
-            print(f"  {cut:6} {int(via_total[index]):>10} vias{'':{39 if estimate is not None else 17}}"
-                  f"{res_values[cut]:10.4g}{'*' if cut in res_kept else ' '}{kit_res[cut]:10.4g}")
+            row = f"  {cut:6} {int(via_total[index]):>10} vias"
+            if estimate is not None:
+                row += f"{int(estimated_via_total[index]):>11} vias{'':28}"
+            else:
+                row += f"{'':17}"
+            row += f"{res_values[cut]:10.4g}{'*' if cut in res_kept else ' '}"
+            if estimate is not None:
+                row += f"{grt_res_values[cut]:10.4g}{'*' if cut in grt_res_kept else ' '}"
+            print(row + f"{kit_res[cut]:10.4g}")
     print("  (* the kit's value, kept for too little wire or a negative fit)")
     for kind, cap, res in (("signal", signal_cap, signal_res), ("clock", clock_cap, clock_res)):
         if cap is not None:
@@ -286,20 +327,23 @@ def main():
     if estimate is not None:
         residuals("capacitance on global-route length", capacitance[matched], grt_model, total[matched], "fF")
     residuals("resistance on routed length", resistance, res_model, total, "kohm")
+    if estimate is not None:
+        residuals("resistance on global-route length", resistance[matched], grt_res_model, total[matched], "kohm")
     residuals("signal average capacitance", capacitance[~clock], signal_cap * total[~clock], total[~clock], "fF")
 
     # WRITE
     written = grt_values if estimate is not None else cap_values
+    written_res, written_kept = (grt_res_values, grt_res_kept) if estimate is not None else (res_values, res_kept)
     lines = [f"# Generated by scripts/fit_rc.py ({arguments.command}) from an OpenRCX extraction, do not edit.",
              "# Units are those of the Liberty: kohm and fF per um."]
     if estimate is not None:
-        lines.append("# Capacitance is fitted on the lengths of the global-route estimate, resistance on the routed ones.")
+        lines.append(f"# Fitted on the global-route lengths and vias of signal nets over {LONG_NET:g} um.")
     for layer in metals:
-        lines.append(f"set_layer_rc -layer {layer} -resistance {res_values[layer]:.5E} "
+        lines.append(f"set_layer_rc -layer {layer} -resistance {written_res[layer]:.5E} "
                      f"-capacitance {max(written[layer], 1e-10):.5E}")
     for index, cut in enumerate(cuts):
-        if via_total[index] and cut not in res_kept:
-            lines.append(f"set_layer_rc -via {cut} -resistance {res_values[cut]:.5E}")
+        if via_total[index] and cut not in written_kept:
+            lines.append(f"set_layer_rc -via {cut} -resistance {written_res[cut]:.5E}")
     lines.append(f"set_wire_rc -signal -resistance {signal_res:.5E} -capacitance {signal_cap:.5E}")
     if clock_cap is not None:
         lines.append(f"set_wire_rc -clock -resistance {clock_res:.5E} -capacitance {clock_cap:.5E}")

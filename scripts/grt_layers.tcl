@@ -30,10 +30,75 @@ foreach layer $layers {
   }
 }
 
+# VIAS SEEN BY THE ESTIMATE
+# Wires get no resistance and via layer k gets 2^k mohm, so each resistor
+# of the written SPEF names the cut layers of its via. The estimate puts
+# more vias at pins than the global route's own segments show.
+set cuts {V1 V2 V3 V4 V5 V6}
+foreach layer $layers {
+  set_layer_rc -layer $layer -resistance 0.0 -capacitance 1.0
+}
+set bit 1
+foreach cut $cuts {
+  set_layer_rc -via $cut -resistance [expr {$bit * 1e-3}]
+  set bit [expr {$bit * 2}]
+}
+set spef [file rootname $::env(OUTPUT)]_vias.spef
+estimate_parasitics -global_routing -spef_file $spef
+
+set vias [dict create]
+set handle [open $spef]
+set net ""
+set section ""
+while {[gets $handle line] >= 0} {
+  set words [regexp -inline -all {\S+} $line]
+  set key [lindex $words 0]
+  if {$key eq "*R_UNIT" && $words ne {*R_UNIT 1 KOHM}} {
+    error "grt_layers: $spef has '$line', expected *R_UNIT 1 KOHM"
+  } elseif {$key eq "*D_NET"} {
+    set net [string map {\\ ""} [lindex $words 1]]
+    set counts [lrepeat [llength $cuts] 0]
+    set section ""
+  } elseif {$key eq "*RES"} {
+    set section res
+  } elseif {$key eq "*END"} {
+    if {$net ne ""} {
+      dict set vias $net $counts
+    }
+    set net ""
+    set section ""
+  } elseif {[string match {\**} $key]} {
+    set section ""
+  } elseif {$section eq "res"} {
+    if {[llength $words] != 4 || ![string is double -strict [lindex $words 3]]} {
+      error "grt_layers: cannot parse '$line' in $spef"
+    }
+    set code [expr {round([lindex $words 3] * 1e3)}]
+    for {set index 0} {$index < [llength $cuts]} {incr index} {
+      if {$code & (1 << $index)} {
+        lset counts $index [expr {[lindex $counts $index] + 1}]
+      }
+    }
+  }
+}
+close $handle
+file delete $spef
+
 set table [open $::env(OUTPUT) w]
-puts $table [join [concat net $layers] \t]
+puts $table [join [concat net $layers $cuts] \t]
+set missing 0
 dict for {name values} $lengths {
-  puts $table [join [concat [list $name] $values] \t]
+  set key [string map {\\ ""} $name]
+  if {[dict exists $vias $key]} {
+    set counts [dict get $vias $key]
+  } else {
+    set counts [lrepeat [llength $cuts] 0]
+    incr missing
+  }
+  puts $table [join [concat [list $name] $values $counts] \t]
 }
 close $table
-puts "grt_layers: [dict size $lengths] nets written to $::env(OUTPUT)"
+if {$missing > 0.01 * [dict size $lengths]} {
+  error "grt_layers: $missing of [dict size $lengths] nets are not in the estimate's SPEF"
+}
+puts "grt_layers: [dict size $lengths] nets written to $::env(OUTPUT), $missing without a SPEF entry"

@@ -10,6 +10,12 @@ OUT=build/signoff/sounder
 PENDING=signoff/pending
 mkdir -p build/own
 
+# VIEWS
+# The hand-off views are built from the final layout first, so that
+# sign-off compares the committed ones with them.
+make --no-print-directory RUN_DIR="build/$RUN" views > build/own/views.log 2>&1 \
+  || { echo "signoff.sh: make views failed (see build/own/views.log)"; tail -n 20 build/own/views.log; }
+
 # SIGN-OFF
 # OWN_ONLY=1 takes the verdict of the last run and repeats our own checks.
 # SIGNOFF_ARGS=--record writes runs/signoff.csv.
@@ -55,16 +61,19 @@ checks=(
   "correlation check-rc"
   "scan_flush scan-flush"
   "xcheck xcheck"
+  "check_views check-views VIEWS_CHECKED=build/views"
 )
 for entry in "${checks[@]}"; do
   set -- $entry
-  own "$1" make --no-print-directory RUN_DIR="build/$RUN" "$2"
+  name=$1
+  shift
+  own "$name" make --no-print-directory RUN_DIR="build/$RUN" "$@"
 done
 
 # Each of our own checks is also shown failing on its bad input.
 for target in check-floorplan-routed-bad clock-skew-bad sram-hold-bad stage-margins-bad \
-    check-rc-bad scan-flush-bad xcheck-bad; do
-  own "${target//-/_}" make --no-print-directory RUN_DIR="build/$RUN" "$target"
+    check-rc-bad scan-flush-bad xcheck-bad check-views-bad; do
+  own "${target//-/_}" make --no-print-directory RUN_DIR="build/$RUN" VIEWS_CHECKED=build/views "$target"
 done
 
 # VERDICT
