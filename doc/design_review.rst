@@ -132,7 +132,7 @@ recomputed and found sound. The fixes are in *Sounder plan* and
      - One per-context figure with its flops, register widths per unit,
        and the outline derived from the synthesized scan netlist.
      - yosys stat per module at the first synthesis, STATIONS = 16 and 20
-     - yosys stat at the first synthesis: 12,078 flops and 44,163 cells at 16 against the plan's 9,300 and 35,000; the outline was redrawn from it
+     - yosys stat at the first synthesis: 12,078 flops and 44,163 cells at 16 against the plan's 9,300 and 35,000; the outline was redrawn from it. Placed with the closure flow, 16 contexts gave 51,285 cells (C1) and 14 gave 50,119 (S14), about 583 a context, so the design is built at 14 (runs/stations.rst)
    * - R12
      - An SRAM clock 40 ps early at the slow corner is about 23 ps early at
        the fast corner, which leaves +2 to +6 ps of hold at the SRAM inputs

@@ -33,12 +33,28 @@ F1     6bffc53         detailed   +5.7       0           +10.0 ps  0 at global  
                        stopped    route)                 route)
 F2     c7a6b38         sign-off   -0.9       -0.9        +2.0 ps   0 at global     0      9,443 (55,772 cells)
                        (OPEN)     (ext.)     (ext.)      (ext.)    route
+C1     before          placed     +100.5     0           not run   not run         not    8,739 (51,285 cells)
+       1fb4fa8, 16                                                                  run
+S14    before          placed     +101.8     0           not run   not run         not    8,449 (50,119 cells)
+       1fb4fa8, 14                                                                  run
+T1,    working tree    own CTS    not read   not read    not read  not run         not    not read
+T2     (own trunk)     stage,                                                       run
+                       stopped
+C5     1fb4fa8 with    own CTS    +50.1      0           +9.5 ps   0 at global     not    54,013 cells (no taps)
+       30 um taps      stage,     (+28.7                 (1,300    route           run
+                       global     global                 buffers)
+                       route      route)
+C7     1fb4fa8         own CTS    +38.3      0           +9.0 ps   0 at global     not    53,726 cells (no taps)
+                       stage,     (+17.9                 (1,082    route           run
+                       global     global                 buffers)
+                       route      route)
 =====  ==============  =========  =========  ==========  ========  ==============  =====  =========================
 
 Records: placement.rst (P1 to P3), cts_stock.rst (C0), cts_trunk.rst (C1 to
 C3; C1 and C3 stopped on the hold buffer limit and are in the record
 only), cts_round2.rst (C4 to C8; C5 to C7 are in the record only),
-route.rst (F1, F2).
+route.rst (F1, F2), stations.rst (C1, S14), cts_round3.rst (T1, T2, C5,
+C7), correlation.rst (attempts on F2's extraction).
 
 The layout pictures placed.png (P3) and routed.png (F2, fill cells left
 out) are drawn from the databases by scripts/layout_boxes.tcl and

@@ -6,8 +6,9 @@ and a context cost of about 450 cells, and kept 16. That cost put 14
 nearer 50,000, so C1 and S14 placed 16 and 14 side by side with the
 closure flow's placement settings: the fitted per-layer RC in the
 technology set-up and setup repair to the placement margin of 100 ps.
-Both ran on the frozen outline from the same commit's flow, S14 with
-``VERILOG_TOP_PARAMS="STATIONS 14"``. Placed cells are counted as sign-off
+Both ran on the frozen outline from the same working tree, before the
+output drivers were moved to their pins and the RC was fitted again
+(commit 1fb4fa8), S14 with ``VERILOG_TOP_PARAMS="STATIONS 14"``. Placed cells are counted as sign-off
 counts them (taps, fill and decap left out), by ``signoff run --only
 placement`` on each 3_place.odb.
 

@@ -79,3 +79,8 @@ $(CLOCK_DIR)/bad/routed_bad.odb: $(ROUTED_DB) tests/cases/damage_layout.tcl
 check-floorplan-routed-bad: $(CLOCK_DIR)/bad/routed_bad.odb
 	STAGE=routed DB=$< scripts/expect_fail.sh check-floorplan-routed-bad 'is R0, expected MY' 'overlaps' -- \
 	  $(CHECK_FLOORPLAN)
+
+# HOLD CELLS
+# A report of where hold repair put its cells, not a check.
+hold-buffers:
+	DB=$(RESULTS)/6_final.odb openroad -no_splash -exit scripts/hold_buffers.tcl
