@@ -3,53 +3,60 @@ Sounder flow notes
 
 The sounder is the first block taken through our flow in ASAP7. It is one
 flat block at 1.0 GHz with sixteen ``fakeram_256x64`` SRAMs in a 6:1 strip
-and about 56,000 routed standard cells, and it runs on OpenROAD-flow-scripts with
-our own hooks, and make drives each stage (``make tech synth floorplan
-place cts grt route final``, then ``make signoff``). Run F2 took it to GDS
-on 8 threads, and sign-off on F2 ends SIGNOFF OPEN (runs/route.rst). This
-note records what the block showed of the flow, for the next block's
-set-up.
+and about 54,000 standard cells after the clock tree (F3), and it runs on
+OpenROAD-flow-scripts with our own hooks. Make drives each stage (``make
+tech synth floorplan place cts grt route eco final``), then ``make views``
+and ``make signoff``. This note records what the block showed of the flow,
+for the next block's set-up.
 
-Figures are from F2 unless another run is named. F2 started from the P3
-placement (commit cfca69a) and ran the clock tree and later stages of
-commit c7a6b38.
+Two runs give the figures, and every figure names its run.
+
+* F2 (runs/route.rst) is the routed run of commit c7a6b38's flow on the P3
+  placement at STATIONS = 16. Sign-off on it ends SIGNOFF OPEN.
+* F3 is the closure run of commit 1fb4fa8's flow from a clean checkout at
+  STATIONS = 14. Its figures here run from synthesis to global route.
+  Detailed route, the ECO and sign-off are given from F2 until F3 has
+  them.
 
 Run time and memory
 -------------------
 
 Every OpenROAD step ran on 8 threads (``NUM_CORES=8``, the log's
-``Using 8 thread(s)``). Synthesis to placement are the P3 logs that F2
-started from, and the clock tree onward are F2's own. Times are wall clock
-and memory is the peak that ORFS prints for each step.
+``Using 8 thread(s)``). Times are wall clock and memory is the peak that
+ORFS prints for each step.
 
-==================  ====================================  ===========  ===========
-Stage               ORFS steps                            Time         Peak memory
-==================  ====================================  ===========  ===========
-synthesis           1_1 canonicalize, 1_2 yosys, 1_synth  1 min 43 s   791 MB
-floorplan           2_1 to 2_4                            1 min 11 s   994 MB
-placement           3_1 to 3_5                            8 min 12 s   1,574 MB
-clock tree          4_1                                   6 min 25 s   1,896 MB
-global route        5_1                                   4 min 51 s   2,467 MB
-detailed route      5_2, 5_3 fill cells                   1 h 56 min   23,609 MB
-final               6_1 fill and merge, 6_report          4 min 10 s   2,620 MB
-total                                                     2 h 23 min
-==================  ====================================  ===========  ===========
+==============  ====================================  ===  ===========  ===========
+Stage           ORFS steps                            Run  Time         Peak memory
+==============  ====================================  ===  ===========  ===========
+synthesis       1_1 canonicalize, 1_2 yosys, 1_synth  F3   1 min 38 s   788 MB
+floorplan       2_1 to 2_4                            F3   1 min 11 s   986 MB
+placement       3_1 to 3_5                            F3   7 min 42 s   1,561 MB
+clock tree      4_1                                   F3   6 min 59 s   1,937 MB
+global route    5_1                                   F3   5 min 43 s   2,395 MB
+detailed route  5_2, 5_3 fill cells                   F2   1 h 56 min   23,609 MB
+final           6_1 fill and merge, 6_report          F2   4 min 10 s   2,620 MB
+==============  ====================================  ===  ===========  ===========
 
-Detailed route is most of the time and all of the memory. It kept about
-7.4 of its 8 threads busy (51,336 s of processor time). Global placement
-took 3 min 43 s of the placement stage, at about 2.2 threads, and Yosys
-runs on one thread. A machine of 47 GB cannot hold two detailed routes of
-this size at once, and F1's route had to be stopped to free its 23 GB for
-F2.
+F3 took 23 min 14 s from synthesis to the end of global route, where the
+same steps took 22 min 22 s in P3 and F2. F2 took 2 h 23 min to GDS.
+Detailed route is most of the time and all of the memory. In F2 it kept
+about 7.4 of its 8 threads busy (51,336 s of processor time). In F3 global
+placement (3_3) took 3 min 37 s at about 2.1 threads and global route ran
+at about 4.6 threads, and Yosys runs on one thread. A machine of 47 GB
+cannot hold two detailed routes of this size at once, and F1's route had
+to be stopped to free its 23 GB for F2. The time of the ECO stage has not
+been recorded.
 
 Technology set-up
 -----------------
 
 ``make tech`` runs flow/make_tech.sh, which builds build/tech/asap7 from the
-installed kit ($FLOW_HOME/platforms/asap7) whenever the script or one of
-the kit files it reads changes. Every kit file is linked unchanged except
-the ones below, which are written anew. Nothing of the kit is copied into
-the repository.
+installed kit ($FLOW_HOME/platforms/asap7) and from flow/layer_rc.tcl
+whenever the script, one of the kit files it reads or the fitted RC
+changes. Every kit file is linked unchanged except the ones below, which
+are written anew. Nothing of the kit is copied into the repository. The
+Makefile hands the built folder to ORFS as ``PLATFORM_DIR`` on its command
+line.
 
 ==================  ==================================================================
 File                Change against the kit
@@ -60,21 +67,30 @@ make_tracks.tcl     the kit's, without the Pad layer's tracks
 fastroute.tcl       signals on M2 to M7, clocks on M4 to M7, 25% of M2 to M7 taken
                     off as layer adjustment, written out in place of the kit's
                     variables
-setRC.tcl           the kit's per-layer values, plus resistance on M8 and M9 from the
-                    extraction rules, and the clock wire estimated on M5
+setRC.tcl           the kit's per-layer and per-via values, overwritten by the fitted
+                    values of flow/layer_rc.tcl (M1 to M7, V1 to V3 and the signal
+                    wire average), resistance on M8 and M9 from the extraction
+                    rules, and the clock wire estimated on M5 with the fitted M5
+                    values
 ==================  ==================================================================
 
 The layer range and the adjustment equal the kit's defaults, but the kit
 sets them with ``?=``, so a design setting could widen them. Ours are fixed,
-and the Pad layer has no tracks, so no stage can route above M7. The other
-changes add pessimism, with one exception. The clock estimate on M5 has
-less resistance than the kit's clock average (19.3 against 51.4 ohm/um) and
-more capacitance (0.172 against 0.145 fF/um). It was taken because the
-tree is routed on M4 to M7, and it affects estimates only, never sign-off,
-which extracts.
+and the Pad layer has no tracks, so no stage can route above M7.
+
+The fitted RC does not tighten the kit everywhere. It lowers M2 from
+0.185 to 0.158 fF/um and from 46.2 to 31.4 ohm/um, and the clock estimate
+on M5 has less resistance than the kit's clock average (16.6 against
+51.4 ohm/um) and more capacitance (0.162 against 0.145 fF/um). The clock
+wire takes M5 because the tree is routed on M4 to M7, and the fitted clock
+average counts the leaf vias of short clock nets. These values steer
+placement, the tree and the repairs up to global route. The ECO and
+sign-off time the block on its extraction.
 
 Power analysis needs the resistance of M8 and M9, which the kit leaves out
 (PSM-0021). M8 and M9 carry the power straps (flow/pdn.tcl) and no signal.
+make_tech.sh stops when flow/layer_rc.tcl is missing, so that no build
+falls back to the kit's values unnoticed.
 
 Cell lists
 ----------
@@ -82,16 +98,18 @@ Cell lists
 The lists in flow/cells/ are patterns, one per line. Only dont_use.txt
 reaches the tools, as DONT_USE_CELLS for synthesis and every OpenROAD step.
 The others name what the flow itself places, and the cell check reads
-them. The tree stage's buffers are set again in flow/cts.mk
-(``CTS_BUF_LIST``, ``CTS_TRIM_BUFFER``), so a change to clock_tree.txt must
-be made there too.
+them. The tree stage's cells are set again in flow/cts.mk
+(``CTS_BUF_LIST``, ``CTS_TRIM_BUFFER``, ``CTS_SRAM_GATE``), and the hold
+cells in flow/cts_hold.tcl, so a change to clock_tree.txt or
+hold_buffer.txt must be made there too.
 
 ===============  ===============================================================
 List             Contents
 ===============  ===============================================================
 dont_use.txt     cells that synthesis and repair must not use
-clock_tree.txt   buffers and the clock gate that the tree stage places
-hold_buffer.txt  cells that hold repair may place
+clock_tree.txt   buffers (LVT, and SLVT BUFx8 and BUFx12) and the clock gates
+                 (ICGx1, ICGx3) that the tree stage places
+hold_buffer.txt  cells that hold repair may place (BUFx2 and the LVT HB cells)
 tie.txt          tie cells
 tap.txt          the tap cell of the stock ASAP7 tap script
 scan.txt         the SDFH scan flops that the scan swap places
@@ -104,13 +122,14 @@ fill.txt         fill and decap cells, left out of the Vt shares
 Dont-use entry               Reason
 ===========================  ======================================================================
 ``*x1p*_ASAP7*``,            the kit's own bar on the fractional-drive cells, which its config
-``*xp*_ASAP7*``              gives as easing congestion. It also covers the HB delay cells and
-                             the FILLERxp5 fill cells
+``*xp*_ASAP7*``              gives as easing congestion. It also covers the HB delay cells, which
+                             the tree stage frees for one hold pass, and the FILLERxp5 fill cells
 ``SDF*``                     the kit's bar. Scan flops come only from flow/scan_swap.tcl after the
                              floorplan, which puts the SDFH of the same size and Vt in place of
                              each DFFHQN
-``ICG*``                     the kit's bar. The only gate is the ICGx1 of the ``clock_gate``
-                             wrapper, and the tree stage clones it
+``ICG*``                     the kit's bar. The gates are the ICGx1 of the ``clock_gate``
+                             wrapper, which the tree stage clones, and the ICGx3 that it puts in
+                             place of each SRAM's gate
 ``DFFHQx4_ASAP7*``           a flop with a Q output, while SDFH has only QN, so the swap has no
                              twin for it
 ``DFFL*``                    falling-edge flops, which the swap does not map (the design uses
@@ -135,6 +154,8 @@ after synthesis, after placement and on the final database, and
 ===================  ==========================  ==========
 Database             Standard cells              SLVT share
 ===================  ==========================  ==========
+synthesis (F3)       49,939                      18.3%
+placement (F3)       54,040 with taps            12.1%
 synthesis (P3)       51,048                      17.7%
 placement (P3)       55,046 with taps            11.9%
 final (F2)           59,693 with taps, 70,498    11.2%
@@ -145,101 +166,255 @@ Per-layer RC
 ------------
 
 ``make rc-fit`` fits flow/layer_rc.tcl, a generated file, to an OpenRCX
-extraction of the block.
+extraction of a routed run, and ``make tech`` writes it into setRC.tcl.
+The committed values were fitted on F2.
 
-#. scripts/extract_rc.tcl walks every routed net of F2's 5_route.odb for
-   its length per layer and its vias per cut layer, and then extracts it
-   with the kit's rcx_patterns.rules into a SPEF (build/rc/block). The
-   walk comes first, because ``extract_parasitics`` drops the router's
-   patches from the database.
-#. scripts/grt_layers.tcl reads the lengths per layer of the global-route
-   estimate from 5_1_grt.odb.
-#. scripts/fit_rc.py fits capacitance per layer on the global-route lengths
-   and resistance per layer on the routed ones, over 56,440 nets. A layer
-   with under 1% of the routed length (and at least 100 um), or whose fit
-   comes out negative, keeps the kit's value.
+#. scripts/extract_rc.tcl walks every routed net of 5_route.odb for its
+   length per layer and its vias per cut layer, and then extracts it with
+   the kit's rcx_patterns.rules into a SPEF (build/rc/block). The walk
+   comes first, because ``extract_parasitics`` drops the router's patches
+   from the database.
+#. scripts/grt_layers.tcl reads the lengths per layer and the vias per cut
+   layer of the global-route estimate from 5_1_grt.odb.
+#. scripts/fit_rc.py fits capacitance per layer, and resistance per layer
+   and per via, on the estimate's own lengths and vias of the signal nets
+   over 20 um (5,072 nets in F2). The signal wire average is fitted on the
+   routed lengths of every signal net. A layer with under 1% of the length
+   (and at least 100 um), a cut layer with under 100 vias, or a fit that
+   comes out negative keeps the kit's value.
 
 =====  ==========  ==========  =========  =========  ===========  ===========
 Layer  Routed um   Global      C fitted   C kit      R fitted     R kit
                    route um    fF/um      fF/um      ohm/um       ohm/um
 =====  ==========  ==========  =========  =========  ===========  ===========
-M2     101,954     186,330     0.139      0.185      29.7         46.2
-M3     139,825     132,406     0.182      0.154      31.3         36.3
-M4     101,263     83,567      0.184      0.189      18.0         20.3
-M5     33,814      33,363      0.158      0.172      19.0         19.3
-M6     51,642      50,886      0.168      0.176      11.9         11.9
+M2     101,954     186,330     0.158      0.185      31.4         46.2
+M3     139,825     132,406     0.177      0.154      38.7         36.3
+M4     101,263     83,567      0.186      0.189      18.8         20.3
+M5     33,814      33,363      0.162      0.172      16.6         19.3
+M6     51,642      50,886      0.168      0.176      10.0         11.9
 M7     2,442       2,413       kit        0.147      kit          12.5
 =====  ==========  ==========  =========  =========  ===========  ===========
 
-M1 carries no signal wire, and M7 too little for a fit. The global-route
-estimate puts 83% more wire on M2 than the router does, which is why M2's
-fitted capacitance per um is low.
+=====  ============  ============  ==========  ==========
+Cut    Routed vias   Global        R fitted    R kit
+                     route vias    ohm         ohm
+=====  ============  ============  ==========  ==========
+V1     170,493       377,575       19.1        17.2
+V2     365,046       161,010       21.4        17.2
+V3     86,090        26,045        29.6        17.2
+=====  ============  ============  ==========  ==========
 
-``make check-rc`` compares the global-route estimate with the extraction
-against the two correlation targets. In F2 the stages read the kit's values
-(the set-up of commit c7a6b38), and the fitted file was not yet read by any
-stage. We ran the comparison with both.
+M1 carries no signal wire, M7 too little for a fit, and V4 to V6 keep the
+kit's values. The nets are limited to those over 20 um because the
+estimate draws each pin to the centre of its gcell (0.57 um) on M2, so
+short nets carry 32% more length than routed, and the excess is on M2.
+Fitted on every net, M2 came out at 0.139 fF/um and long M2 nets read 14%
+light. The resistance is fitted on the estimate's own vias because the
+router lays 2.3 times its V2 and 3.3 times its V3, while the estimate
+counts 1.8 V1 per pin.
 
-===================================  ===============  ===============  ========
-Figure at global route               Kit values       Fitted values    Target
-===================================  ===============  ===============  ========
-worst 200 endpoints within 25 ps     179              176              200
-mean endpoint difference (grt        -10.6 ps         +4.7 ps
-minus extracted)
-nets over 20 um within 10% of C      53.7%            53.2%            95%
-median C ratio (grt over extracted)  1.024            0.987
-5th to 95th percentile of C ratio    0.847 to 1.444   0.786 to 1.352
-===================================  ===============  ===============  ========
+``make check-rc`` times the global-route database with the per-layer RC
+and the routed database with its extraction, against the two correlation
+targets. Differences are global route minus extracted. All three sets
+below were compared on F2's databases and extraction with
+scripts/correlation.py (runs/correlation.rst). F2's stages read the kit's
+values, and the first fit was taken on every net.
 
-The fit centres the estimate but does not narrow its spread. Even on the
-routed lengths, per-layer values put only 60.4% of the nets over 20 um
-within 10% of their extracted capacitance (fit log of ``make rc-fit``), so
-no per-layer table can reach the 95% bar on this block. The spread is in
-the estimate's lengths and in what a per-layer value leaves out, not in
-the values. The kit column was run with scripts/correlation.py on the same
-F2 databases and extraction, with ``--rc build/tech/asap7/setRC.tcl`` as
-F2 read it.
+===================================  ===============  ===============  ===============  ========
+Figure at global route               Kit values       First fit        Committed fit    Target
+===================================  ===============  ===============  ===============  ========
+worst 200 endpoints within 25 ps     179              176              183              200
+mean endpoint difference             -10.6 ps         +4.7 ps          -4.1 ps
+nets over 20 um within 10% of C      53.7%            53.2%            54.7%            95%
+median C ratio (grt over extracted)  1.024            0.987            1.011
+5th to 95th percentile of C ratio    0.847 to 1.444   0.786 to 1.352   0.814 to 1.383
+===================================  ===============  ===============  ===============  ========
+
+We tried three changes on F2's extraction (runs/correlation.rst, section
+Attempts). A re-route of F2's global route with its own settings moved the
+figures by two endpoints and one point, which is the noise of a re-route.
+
+#. Capacitance fitted only on the nets that the target counts (kept).
+   184 of 200 and 54.7%.
+#. M2 derated to 0.5 in global routing, to move the estimate's wire from
+   M2 to M4. M4 then matched but M6 went 17% over, and the figures stayed
+   at 175 of 200 and 52.4%. Not kept.
+#. Resistance per via fitted on the estimate's vias (kept). With the
+   first change, 183 of 200 and 54.7%, and the mean endpoint difference
+   moved to the pessimistic side.
+
+``make rc-split`` writes the error of each net over 20 um as a length term
+and a unit term. On F2 the estimate's lengths alone put 95.9% of these
+nets within 10%, and the capacitance per unit length alone 55.1%. The
+spread lies in the capacitance per length, which the extraction ties to
+each wire's neighbours. The most isolated wires read a quarter below their
+layer's value and the most crowded ones a tenth above it. The spaced clock
+rule is not in the estimate either, and the 60 clock nets over 20 um
+extract 23% below their layer values. A per-net correction by track
+demand, tried as a diagnostic, reached 64.2% of the nets and 178
+endpoints. No per-layer table reaches the 95% bar on this layout, and
+both targets stay open (signoff/pending).
+
+Every fit and figure above comes from F2 and is checked on F2 itself. F3
+is the first run whose stages estimate with the committed fit, and
+``make check-rc`` on F3 will be the first check on another layout.
 
 Stage setup margins
 -------------------
 
 Each of placement, clock tree and global route keeps a setup margin in
 flow/margins.txt, such that the stage's WNS at the slow corner less its
-margin never exceeds the extracted WNS. ``make stage-margins`` reads the
-WNS of each stage from the flow's own metrics (3_5_place_dp.json,
-4_cts_summary.rpt, 5_1_grt.json) and the extracted WNS from sign-off's
-report.json, and ``make stage-margins-bad`` must see it fail on
-tests/cases/margins_bad.txt.
+margin never exceeds the extracted WNS. The Makefile reads the file and
+each stage repairs setup at SS to its margin.
 
-=========================  ===========  ===========  ==========  ==========
-Stage                      Margin       F1           F2          C runs
-=========================  ===========  ===========  ==========  ==========
-placement (P3)             100 ps       +84.5 ps     +84.5 ps    +84.5 ps
-clock tree                 30 ps        +38.8 ps     +9.4 ps     +7.5 to
-                                                                 +38.8 ps
-global route               15 ps        +5.7 ps      +1.3 ps     not run
-extracted                               not reached  -0.9 ps     not run
-=========================  ===========  ===========  ==========  ==========
+* Placement repairs to 100 ps in flow/post_resize.tcl
+  (``PLACE_SETUP_MARGIN``).
+* The tree stage repairs to 30 ps in flow/cts_repair.tcl
+  (``CTS_SETUP_MARGIN``).
+* Global route repairs to 15 ps through ORFS's ``SETUP_SLACK_MARGIN``.
 
-F2 meets every margin. Placement, tree and global route less their
-margins give -15.5, -20.6 and -13.7 ps, all below -0.9 ps. The margins were set
-from F2 itself, each above the drop that F2 showed (85.4, 10.3 and 2.1 ps),
-so F2 alone cannot test them.
+``make stage-margins`` reads the WNS of each stage from the flow's own
+metrics (3_5_place_dp.json, 4_cts_summary.rpt, 5_1_grt.json) and the
+extracted WNS from sign-off's report.json, and ``make stage-margins-bad``
+must see it fail on tests/cases/margins_bad.txt.
 
-F1 is the second piece of evidence and it speaks against the clock-tree
-margin. F1's tree (the C4 settings) fell by 33.1 ps to global route, more
-than the 30 ps margin. Its detailed route was stopped, so F1 has no
-extracted WNS. Had extraction cost it about what it cost F2 (2.1 ps),
-F1's extracted WNS would be near +3.6 ps, below its tree's WNS less the
-margin (+8.8 ps), and the clock-tree margin would have failed. The
-C runs of runs/cts_round2.rst on the same placement spread the tree's WNS
-over 31 ps with its settings alone. The clock-tree margin therefore rests
-on the kept settings, and a next block should start from a wider one. In
-F2 no stage repaired to its margin, and the margins were only checked.
+The margins were set from F2, each above the drop that F2 showed from its
+stage to the extracted -0.9 ps (85.4, 10.3 and 2.1 ps), so F2 alone could
+not test them. F3 is the first run to repair to them and the first to
+check them.
 
-Hold was repaired with a 10 ps margin at the tree and at global route. F2
-ended global route at +10.0 ps and extraction at +2.0 ps, so detailed
-route and extraction took 8 ps of that margin.
+=============  ======  ===============  ===========  ==============
+Stage          Margin  F2 WNS           F3 WNS       F3 WNS less
+                                                     its margin
+=============  ======  ===============  ===========  ==============
+placement      100 ps  +84.5 ps (P3)    +103.6 ps    +3.6 ps
+clock tree     30 ps   +9.4 ps          +58.5 ps     +28.5 ps
+global route   15 ps   +1.3 ps          +17.6 ps     +2.6 ps
+extracted              -0.9 ps          not reached
+=============  ======  ===============  ===========  ==============
+
+In F3 placement and the tree stage each repaired one endpoint by one Vt
+swap, and global route found no endpoint below its margin. The three
+margins hold on F3 if its extracted WNS is at least +28.5 ps. F3 fell
+40.9 ps from the tree stage to global route, more than the tree's margin,
+so the clock-tree margin holds only if extraction adds 10.9 ps to the
+global-route WNS, where F2's extraction took 2.1 ps off it. To global
+route F1's tree (the C4 settings) fell 33.1 ps, and the trees of C5 and
+C7 fell 21.4 and 20.4 ps. Note that the rule holds a stage that ends well
+above its margin to a drop no larger than that margin, and repair to the
+margin cannot help there, since it only raises slack below the margin.
+The cause of F3's drop has not been analysed.
+
+Hold is repaired at FF with a 10 ps margin at the tree and at global
+route. F3 ended the tree stage at +9.5 ps and global route at +10.0 ps,
+with 284 more hold cells at global route. F2 ended global route at
++10.0 ps and extraction at +2.0 ps, so detailed route and extraction took
+8 ps of that margin.
+
+Clock tree
+----------
+
+The tree stage is flow/cts.mk with our hooks before the builder
+(flow/cts.tcl) and after it (flow/cts_repair.tcl).
+
+#. Every clock gate over 32 registers is split into clones at the centre
+   of their share (flow/cts_gates.tcl, 347 clones in F3), and each SRAM's
+   gate is swapped to an ICGx3.
+#. The stock builder buffers the west pin's net to a root at the centre
+   and grows a balanced tree of SLVT BUFx12 and BUFx8, with clusters of 24
+   sinks and 40 um.
+#. The trim (flow/cts_skew.tcl) moves each register group more than 15 ps
+   from the median at SS onto a tap of the tree up to 60 um away. It then
+   moves each SRAM's gate onto a tap that clocks the SRAM 20 ps ahead of
+   its channel at FF, and no more than 72 ps ahead of the latest register
+   at SS. In F3 three passes moved 24, 10 and 4 groups and no trim buffer
+   was added.
+#. The scan chains are stitched again in an order that follows the tree
+   (flow/scan_order.tcl).
+#. The scan_en tree that placement built is removed and built again over
+   every SE pin, clones included, with the case analysis lifted. In F3,
+   903 buffers were removed and ``repair_design`` inserted 1,009 on 29
+   nets.
+#. Setup is repaired to the stage's margin at SS, and hold at FF
+   (flow/cts_hold.tcl), first with the HB cells free up to zero slack and
+   then with BUFx2 up to the 10 ps margin. F3 took 239 cells in the first
+   pass and 865 in the second.
+
+Each variant of the tree was first built by the builder alone on the P3
+placement (runs/cts_round3.rst, section Tree experiments). Most of the
+insertion delay is padding, six or seven buffers (150 to 180 ps) that
+match the free registers to the gated ones. What we kept:
+
+* SLVT tree buffers took 43 ps off the median at SS and 20 ps off the
+  spread against the LVT ones of F2.
+* An ICGx3 into each SRAM clock pin takes 81 ps less than an ICGx1 at SS
+  and 36 ps less at FF. With ICGx1 the SRAM branches were the latest gated
+  branches, so the builder padded everything else to them.
+* Taps up to 60 um away let three late groups at the west end move, which
+  found no earlier tap within 30 um in C5.
+
+What we tried and left out:
+
+* Our own trunk from the west pin to a root at the centre with four taps
+  (flow/cts_trunk.tcl). The builder then balances the gated branches
+  against nothing, and the spread rose to 184 ps at SS, while the median
+  fell by 33 ps only, because the builder already buffers the pin's net to
+  a centre root. Two full stage runs with the trunk (T1, T2) were stopped
+  in the scan re-order. The trunk stays behind ``CTS_TRUNK_STEP``, which
+  is 0.
+* LVT BUFx16f and BUFx12 with clusters of 30 sinks and 60 um, which gave
+  an 82 ps spread at SS against 56 ps with the SLVT buffers.
+
+Figures of the whole stage from 4_cts_summary.rpt, setup at SS and hold
+at FF with the 10 ps hold margin:
+
+=====================  ===========  =========  =====  ===================  ==============  ============
+Run                    Setup WNS    Hold       Hold   Insertion SS min /   Spread SS, FF   SRAM offset
+                       (ps)         (ps)       cells  mean / max (ps)      (ps)            FF (ps)
+=====================  ===========  =========  =====  ===================  ==============  ============
+C8 (F2's tree, 16)     +9.4         +8.4       1,747  491 / 543 / 571      80.0, 67.9      23.7 to 38.8
+C7 (placed at 14)      +38.3        +9.0       1,082  376 / 420 / 448      71.5, 58.0      16.2 to 27.3
+F3                     +58.5        +9.5       1,104  375 / 419 / 446      71.0, 58.0      16.2 to 27.4
+=====================  ===========  =========  =====  ===================  ==============  ============
+
+The spread is measured at the placement estimate. F2's tree held 80.0 ps
+there and read 89.2 ps at SS after routing, so F3's routed spread is the
+figure that counts (``make clock-skew``).
+
+ECO after detailed route
+------------------------
+
+``make eco`` runs between the route and final stages, on the router's
+5_3_fillcell.odb, so a rerun always starts from the router's database and
+never from an earlier ECO.
+
+#. flow/eco_extract.tcl extracts the routed database in a session of its
+   own, because ``extract_parasitics`` drops the router's patches from the
+   database it works on.
+#. flow/eco.tcl reads that SPEF at both corners, then the functional SDC,
+   whose port delays follow the mean clock arrival.
+#. Setup is repaired by Vt swaps alone (``repair_timing -sequence
+   vt_swap``) to zero slack. The script stops with an error if repair adds
+   or removes a cell or changes a connection.
+#. The database is written to 5_4_eco.odb, extracted again and timed
+   again, and the report goes to 5_4_eco.rpt. With nothing to repair the
+   routed database is copied unchanged. The final stage takes 5_4_eco.odb
+   as 5_route.odb.
+
+The three Vt flavours of a cell share one footprint and one set of pin
+shapes, so a swap leaves the routed wires as they are. Moves that need
+routing are left to the stages before, because an incremental detailed
+route of this block did not converge (see the traps below).
+
+On F2's routed database the ECO swapped one cell::
+
+    before: setup WNS -0.855 ps and TNS -0.855 ps at SS, hold WNS 1.966 ps at FF, 61 slew and 0 capacitance violations
+    resized _52471_ NAND3x1_ASAP7_75t_R to NAND3x1_ASAP7_75t_SL
+    after, extracted again: setup WNS 15.213 ps and TNS 0.000 ps at SS, hold WNS 1.966 ps at FF, 61 slew and 0 capacitance violations
+
+It repairs neither hold nor slew, so F2's 61 slew violations stayed. F2's
+sign-off ran before the ECO existed, and sign-off has not been run on the
+ECO's database.
 
 Traps and fixes
 ---------------
@@ -254,10 +429,10 @@ flow/ the reason at each fix.
 * Repair skips a constant net (P2). ``repair_design`` leaves a net under
   case analysis alone, so scan_en kept one driver and a slew of about
   239 ns. flow/pre_resize.tcl lifts the case analysis during repair and
-  flow/post_resize.tcl sets it again. The SE net that the squaring
-  array's gate clones share was left unbuffered after the tree stage, most
-  likely for the same reason (not yet confirmed), and is F2's open slew
-  miss of 1.03 ns.
+  flow/post_resize.tcl sets it again. The gate clones of the tree stage
+  then joined their gate's SE net far from its buffers, which was F2's
+  open slew miss of 1.03 ns. The tree stage now rebuilds the scan_en tree
+  over every SE pin with the case analysis lifted (flow/cts_repair.tcl).
 * A dont-use list given with its newlines is read as one pattern
   (STA-0122, C0 and the first start of C1), so no cell was barred. The
   Makefile now joins the list with spaces.
@@ -265,7 +440,7 @@ flow/ the reason at each fix.
   (C0 to C3, 357 ps of setup skew). Cloning every gate over 32 registers at
   the centre of its share (flow/cts_gates.tcl) took it to 271 ps, and our
   trim after the tree (flow/cts_skew.tcl) brought the spread to 80.0 ps at
-  the placement estimate.
+  the placement estimate in C8 and 71.0 ps in F3.
 * The clones of one gate share its enable net, whose slew gave C2's setup
   miss of -14.2 ps. The tree hook runs ``repair_design`` ahead of setup
   repair.
@@ -273,12 +448,21 @@ flow/ the reason at each fix.
   gates (8,007 of C4's 9,568). Stitching the chains again in tree order
   after the tree (flow/scan_order.tcl) brought them to 746 of 1,747 in C8,
   at 25% more scan wire.
-* The ICGx1 that drives each SRAM clock pin slows by 2.2 times from FF to
-  SS while the tree slows by 1.66, so an SRAM offset set at FF shrinks at
-  SS. The offset is set at FF, where the SRAM hold is at stake.
-* The HB delay cells fall under the kit's ``*xp*`` bar. The tree hook
-  frees them for hold repair, yet repair chose only BUFx2 in C4 to C6
-  and C8.
+* The ICGx1 that drove each SRAM clock pin slowed by 2.2 times from FF to
+  SS while the tree slowed by about 1.6, so an SRAM offset set at FF shrank
+  at SS. Each SRAM gate is now an ICGx3, which scales with the tree.
+* Two trim moves in one pass closed a loop in the tree. Two leaf buffers
+  picked in the same pass each took a net below the other, and the scan
+  re-order, which walks each flop's clock path up to the pin, never ended
+  (T1, T2). The trim now refuses a tap below the group when it picks and
+  again before each move, and flow/scan_order.tcl stops with an error on
+  a clock path over 100 levels.
+* Buffer pruning hid the HB cells from hold repair. While pruning is on,
+  hold repair takes its buffer from the lowest-leakage Vt class alone,
+  which is RVT here, and the RVT HB cells stay barred, so repair chose only
+  BUFx2 in C4 to C6 and C8. flow/cts_hold.tcl lifts pruning for a first
+  pass with the LVT HB cells free, and BUFx2 takes the last 10 ps. C7
+  ended with 1,082 hold cells where C8 had 1,747.
 * The FILLERxp5 fill cells match ``*xp*`` too, so the cell check first
   failed on F2's final database. Fill cells now have their own list.
 * pdngen puts the V6 and V8 cuts of its via arrays closer than the spacing
@@ -299,12 +483,34 @@ flow/ the reason at each fix.
   signal wires and the grid's via stacks on M1 and M3), and was stopped.
   F2, whose tree had 1,747 hold buffers against F1's 9,568, converged in
   1 h 56 min. The cause of F1's last violations was not analysed.
+* The ECO's incremental detailed route did not converge. After buffer and
+  size changes on F2's routed database it left 4,665 and then 4,477
+  violations in its first two iterations, most of them metal spacing on
+  M1 and M2, and was stopped after 1 h 43 min at about 24 GB. The ECO now
+  swaps Vt only and needs no routing.
+* ``write_timing_model`` ends each output arc at the port's driver and
+  leaves out the wire from there to the pin. On F2, where the placer had
+  pulled some drivers towards their logic, ``make check-views`` found the
+  arcs of ``scan_out[0]``, ``[1]``, ``[4]`` and ``[7]`` 6.9 to 16.6 ps
+  earlier than flat timing, against 5 ps allowed. flow/port_buffers.tcl
+  now moves each output's driver to the core edge at its pin after global
+  placement (41 drivers in F3). No routed run with it has been checked yet.
+* ``write_timing_model`` also counts the clock port's driving cell into
+  every arc, and with several corners loaded it gave the fast view the slow
+  clock-to-output. The views are written from constraints/views.sdc, which
+  skips ``set_driving_cell``, one corner a session.
+* Tcl's stdout is a pipe under ORFS, so the lines that our hooks print
+  reached the log only when the buffer filled, and a stage that hung
+  showed an old log. flow/cts.tcl sets line buffering.
 
 Not shown yet
 -------------
 
-* An ECO after detailed route, which F2's -0.9 ps needs.
+* Routed and extracted figures of the current flow, which come with F3's
+  sign-off: the stage margins, the correlation with the committed fit, the
+  clock spread, the scan-enable slew and the ECO on F3.
 * The plan's clock trunk to a centre root. The stock tree with our trim
-  stands in its place, and F2's spread is 89.2 ps at SS against 80 ps.
-* Stages that read the fitted RC, and stages that repair to their margins.
-* The LEF and Liberty hand-off views.
+  stands in its place.
+* An ECO that needs more than Vt swaps. The flow has no way to add or
+  resize cells after detailed route.
+* Timing views from a run whose output drivers sit at their pins.

@@ -8,9 +8,14 @@ receive FFT to the north and the MAC's trigger scheduler to the south. The
 ports, records and reset behaviour are specified in *Sounder interface*,
 and the design and its budgets in *Sounder plan*.
 
-Figures in this note come from run F2 (runs/route.rst), the routed build
-that sign-off ends SIGNOFF OPEN on, unless another run is named. The block
-is not signed off, and the open items stand in signoff/pending.
+The block is not signed off, and the open items stand in signoff/pending.
+Two runs give the figures in this note, and each figure names its run.
+
+* F3 is the closure run of the current flow (commit 1fb4fa8) at
+  STATIONS = 14. Its clock-tree and global-route figures are given here.
+* F2 (runs/route.rst) is the routed run of the earlier flow at
+  STATIONS = 16, with the older clock tree. It gives the sign-off, IR-drop,
+  port and pin figures until F3's sign-off replaces them.
 
 Pins
 ----
@@ -22,9 +27,13 @@ centre. Clocks, resets and scan are on the west edge, above the SRAM row.
 The east edge has no pins.
 
 North and south pins are on M5 and west pins on M4, each a single shape at
-the die edge, to be reached by the chip from outside the die.
-Every port has a buffer at the pin. The pin table at the end of this note
-gives every pin with its edge, layer and position.
+the die edge, to be reached by the chip from outside the die. Every port
+has a buffer at the pin. From F3 on, the driver of each output port is
+also placed at the core edge next to its pin (flow/port_buffers.tcl), so
+that little wire is left between the block's last cell and the chip.
+
+The pin table at the end of this note gives every pin with its edge,
+layer and position.
 
 Keep-outs and routing over the block
 ------------------------------------
@@ -53,22 +62,29 @@ Clocks and port timing
 ----------------------
 
 Both clocks enter at the west edge. The insertion delay below runs from the
-block's pin to the register clock pins, taken midway between the early and
-late arrival. For clk the earliest pins are SRAM clock pins.
+block's pin to the register and SRAM clock pins, taken midway between the
+early and late arrival.
 
-==========  ======  ========  ========  ========  ====================
-Clock       Corner  Mean      Earliest  Latest    Source
-==========  ======  ========  ========  ========  ====================
-clk         SS      510.8 ps  456.2 ps  545.4 ps  sign-off, clock-skew
-clk         TT      382.4 ps  not read  not read  sign-off
-clk         FF      310.1 ps  258.9 ps  336.2 ps  sign-off, clock-skew
-clk_mac     SS      177.0 ps  171.4 ps  197.4 ps  sign-off, clock-skew
-clk_mac     TT      138.7 ps  not read  not read  sign-off
-clk_mac     FF      116.8 ps  112.0 ps  133.6 ps  sign-off, clock-skew
-==========  ======  ========  ========  ========  ====================
+=======  ======  ========  ========  ========  =========================================
+Clock    Corner  Earliest  Mean      Latest    Run and source
+=======  ======  ========  ========  ========  =========================================
+clk      SS      375.3 ps  419 ps    446.3 ps  F3, tree stage (4_cts_summary.rpt)
+clk      FF      232.0 ps  267 ps    290.0 ps  F3, tree stage (4_cts_summary.rpt)
+clk      SS      456.2 ps  510.8 ps  545.4 ps  F2, sign-off and ``make clock-skew``
+clk      TT      not read  382.4 ps  not read  F2, sign-off
+clk      FF      258.9 ps  310.1 ps  336.2 ps  F2, sign-off and ``make clock-skew``
+clk_mac  SS      171.4 ps  177.0 ps  197.4 ps  F2, sign-off and ``make clock-skew``
+clk_mac  TT      not read  138.7 ps  not read  F2, sign-off
+clk_mac  FF      112.0 ps  116.8 ps  133.6 ps  F2, sign-off and ``make clock-skew``
+=======  ======  ========  ========  ========  =========================================
 
-The means are sign-off's clock_arrival figures and the earliest and latest
-arrivals come from ``make clock-skew``, both on F2.
+F3's tree has SLVT buffers and an ICGx3 on each SRAM clock, and its figures
+are taken at the placement estimate after the tree stage. At that stage
+F2's tree read a mean of 543 ps at SS (run C8), 124 ps more than F3's,
+and it came out 32 ps lower after routing. F3's tree-stage figures are
+therefore not the ones to balance the chip against. clk_mac and the TT
+corner have not been read on F3. F3's sign-off will give the routed
+figures for every row.
 
 The port budgets in constraints/func.sdc count from the mean clock arrival
 at the block's registers. At each corner the SDC refers every port delay to
@@ -76,7 +92,7 @@ the register whose clock arrives nearest that mean (``at_mean_arrival``).
 The chip must therefore clock the FFT's output flops and the scheduler's
 flops at the time that clk or clk_mac reaches the block's pin plus the mean
 of the table, at every corner. The registers on port paths sit within
-23.9 ps of the mean (sign-off's port_skew_ns, a check that passed).
+23.9 ps of the mean in F2 (sign-off's port_skew_ns, a check that passed).
 
 =================================  =======  ===========  ===========  =============  ============
 Ports                              Clock    Max delay    Min delay    Setup slack    Hold slack
@@ -94,22 +110,29 @@ setup side is wide, while the hold side of the tone bus is only 7.6 ps at
 FF. A chip tree that balances the FFT at the slow corner and lets its
 output flops run early at the fast corner can use this up, so the balance
 should be set at FF and any error put on the late side, where setup has
-room. Hold repair at the tree stage had already put about 470 buffers
-behind the input ports (run C8, whose tree F2 kept), six of them on the
-worst tone path, from ``tone_data[68]``.
+room. In F2 hold repair at the tree stage had put about 470 buffers behind
+the input ports (run C8, whose tree F2 kept), six of them on the worst
+tone path, from ``tone_data[68]``. ``make hold-buffers`` counts the hold
+cells of a final database by the port or logic that they serve, and has
+not been run on F3.
 
 Hold margin for flat timing
 ---------------------------
 
-Hold in the block was closed at FF with 8 ps of hold uncertainty, 5% early
-and late derates and clock reconvergence pessimism removed. Sign-off gives
-a worst hold slack of +2.0 ps, which ``make sram-hold`` places at an SRAM
-data input (``chain[2].u_ram_p1_h1``, ``wd_in[25]``, an estimate because
-the SRAM has a typical view only). When the chip times the block flat with
-its SPEF, it should use the same 8 ps on paths inside the block. A larger chip-wide hold margin will show hold
-misses inside the block that its own sign-off did not see, because the
-block leaves only 2.0 ps above the 8 ps. On the port paths the chip can
-count on the hold slacks of the table above, over the same 8 ps.
+Hold in the block is closed at FF with 8 ps of hold uncertainty, 5% early
+and late derates and clock reconvergence pessimism removed. The flow
+repairs hold with 10 ps more than that at the tree stage and at global
+route, and F3 ended them at +9.5 and +10.0 ps. Detailed route and
+extraction eat into this. In F2 sign-off gave a worst hold slack of
++2.0 ps, which ``make sram-hold`` places at an SRAM data input
+(``chain[2].u_ram_p1_h1``, ``wd_in[25]``, an estimate because the SRAM has
+a typical view only).
+
+When the chip times the block flat with its SPEF, it should use the same
+8 ps on paths inside the block. A larger chip-wide hold margin will show
+hold misses inside the block that its own sign-off did not see, because
+F2 leaves only 2.0 ps above the 8 ps. On the port paths the chip can count
+on the hold slacks of the table above, over the same 8 ps.
 
 Power and IR drop
 -----------------
@@ -150,6 +173,9 @@ difference lies in the power basis and not in the grid. Note that a chip
 whose real activity is nearer the flow's default than the workload would
 see the block above its 2% share.
 
+F2 had 16 station contexts and LVT tree buffers. Both the power and the
+drop of the current block come with F3's sign-off.
+
 Resets
 ------
 
@@ -172,7 +198,8 @@ The two may be released in any order.
 
 The bench drives both resets at exactly 20 ns, alone and together, in
 every phase of a record transfer (*Verification*, runs ``rst``,
-``macrst``, ``resets`` and ``crossing``), on the RTL and on both netlists.
+``macrst``, ``resets`` and ``crossing``). These runs passed on the RTL at
+STATIONS = 14 and on both netlists of F2 at 16.
 
 Receive FFT
 -----------
@@ -204,6 +231,7 @@ is in *Sounder interface*, section Records.
 
 * A sounding with K stations gives K records in station order, the first
   with first = 1 and the last with last = 1, all with one sounding number.
+  K is at most 14, the value of STATIONS that the block is built with.
 * The MAC accepts a sounding when it has every record from first to last
   with one sounding number. A record with first = 1 discards any sounding
   that has not reached its last record. This is how the MAC learns that a
@@ -212,35 +240,39 @@ is in *Sounder interface*, section Records.
   malformed.
 
 The last record of a sounding is transferred at most 2,200 clk cycles after
-the last LTF tone with ``rec_ready`` high (2,136 in the bench's workload
-run of F2's sign-off). If the MAC
-holds ``rec_ready`` low the sounder stays busy longer, and a packet or
-symbol that arrives while it is busy is dropped and reported as overrun in
-the next sounding's records.
+the last LTF tone with ``rec_ready`` high. The bench's workload run
+measures 2,132 cycles on the RTL at STATIONS = 14 (*Verification*, section
+Results), and F2's sign-off measured 2,136 at 16. If the MAC holds
+``rec_ready`` low the sounder stays busy longer, and a packet or symbol
+that arrives while it is busy is dropped and reported as overrun in the
+next sounding's records.
 
 Scan
 ----
 
 The block has full scan in 8 chains, ``scan_in[i]`` to ``scan_out[i]``.
 Chains 0 to 6 hold the clk registers and chain 7 the clk_mac registers, so
-no chain mixes clocks. The lengths come from ``make scan-flush`` on the F2
-netlist.
+no chain mixes clocks. The lengths are those that the stitcher wrote in
+F3, which the re-order after the tree keeps.
 
 =====  =======  =====  =====================
 Chain  Clock    Flops  Data at ``scan_out``
 =====  =======  =====  =====================
-0      clk      1,712  as shifted in
-1      clk      1,713  inverted
-2      clk      1,713  inverted
-3      clk      1,712  as shifted in
-4      clk      1,713  inverted
-5      clk      1,713  inverted
-6      clk      1,713  inverted
+0      clk      1,633  inverted
+1      clk      1,634  as shifted in
+2      clk      1,633  inverted
+3      clk      1,634  as shifted in
+4      clk      1,633  inverted
+5      clk      1,634  as shifted in
+6      clk      1,634  as shifted in
 7      clk_mac  57     inverted
 =====  =======  =====  =====================
 
 The scan flops have only an inverted output, and each drives the scan input
-of the next, so a chain inverts once per flop.
+of the next, so a chain inverts once per flop and a chain of odd length
+delivers its data inverted. ``make scan-flush`` traces and shifts every
+chain of a netlist. It confirmed the lengths and polarities of F2 at 16
+and has not been run on F3.
 
 Shift runs as follows.
 
@@ -249,7 +281,7 @@ Shift runs as follows.
 #. Run clk and clk_mac at 100 MHz. The scan pins are timed with 4 ns
    input and output delays against the mean arrival of their chain's clock
    (constraints/shift.sdc).
-#. Shift 1,713 cycles to load or unload every chain.
+#. Shift 1,634 cycles to load or unload every chain.
 #. Set ``scan_en`` low, then hold both resets low for at least 20 ns with
    both clocks running before functional use, because every register then
    holds scan data.
@@ -258,6 +290,12 @@ The reset pins have no effect while ``scan_en`` is high, because the
 reset synchronizers' own flops are in the chains and shift scan data.
 ``scan_en`` must be low in functional mode. In F2 the shift mode has
 +221.2 ps of setup slack at SS and +2.0 ps of hold at FF.
+
+In F2 the scan enables of the squaring array's clock gate clones had a
+slew of 1.03 ns against 0.32 ns (signoff/pending), and the shift-mode
+slacks above were read with it in place. The tree stage now builds the
+scan_en tree again over every SE pin, clones included, and F3's sign-off
+will give the slew that results.
 
 What was not checked:
 
@@ -269,32 +307,73 @@ What was not checked:
   measured.
 * The resets after a shift, which no simulation has covered.
 
-Slew on the scan enables of the squaring array's clock gate clones is open
-at 1.03 ns against 0.32 ns (signoff/pending). The shift-mode slacks above
-were read with it in place.
-
 Hand-off views
 --------------
 
-``make final`` writes the views into build/flow/results/asap7/sounder/base/
-(F2's are in build/f2, which is not committed).
+``make final`` writes the GDS, DEF, netlist and SPEF into
+build/flow/results/asap7/sounder/base/. ``make views`` then builds the
+hand-off views from the final database into build/views, and
+``make signoff`` runs it first. Every view follows the database named by
+``VIEWS_DB`` (by default 6_final.odb of the run), so pointing it at
+another run rebuilds them all. Each written view carries a line that names
+the command and the database it came from.
 
-==========  ===================================  ======================================
-View        File                                 State in F2
-==========  ===================================  ======================================
-GDS         6_final.gds                          written, LVS passed, DRC passed on the
-                                                 66 of 328 windows that sign-off drew
-netlist     6_final.v                            written, with scan stitched
-SPEF        6_final.spef                         written by the flow's extraction
-SDC         constraints/func.sdc, shift.sdc      committed, one per mode
-LEF         none                                 not built yet
-Liberty     none                                 not built yet
-==========  ===================================  ======================================
+==========  ====================================  =================================================
+View        File in build/views                   Made by
+==========  ====================================  =================================================
+LEF         sounder.lef                           ``write_abstract_lef -bloat_occupied_layers``
+Liberty     sounder_SS.lib, sounder_TT.lib,       ``write_timing_model`` on the database and its
+            sounder_FF.lib                        SPEF, one corner a session
+SPEF        sounder_SS.spef, sounder_TT.spef,     copies of the final stage's extraction, since
+            sounder_FF.spef                       ASAP7 has one set of extraction rules
+SDC         sounder_func.sdc, sounder_shift.sdc   each mode's SDC as read at SS, written out again
+netlist     sounder.v                             copy of 6_final.v, with scan stitched
+DEF         sounder.def                           copy of 6_final.def
+GDS         sounder.gds                           copy of 6_final.gds
+==========  ====================================  =================================================
 
-Without a LEF and a Liberty view the chip can take the block only flat, from
-its netlist and SPEF with the committed SDC.
+views/ holds the committed copies of the LEF and the three Liberty files
+for the chip. ``make update-views`` copies them from build/views. It is
+run by hand only, once the views are built from the final run, so that a
+later build can be compared with what was handed off.
+
+The Liberty models are written with constraints/views.sdc, which reads
+constraints/func.sdc without its ``set_driving_cell``. ``write_timing_model``
+counts the clock port's driving cell into every arc, and the chip drives
+that port from its own tree, so the driver would be counted twice there.
+The chip must therefore apply its own drivers and loads to the model. Note
+also the following about the models.
+
+* They carry no OCV derate. With the SDC's 5% derates, flat timing of F2
+  gives setup figures up to 34.5 ps larger and output figures up to
+  45.2 ps larger at SS, so the chip must derate the model itself.
+* Each output has the latest clock-to-output only. The earliest arrival at
+  the record outputs is up to 213.5 ps earlier at SS in F2 (``rec_valid``),
+  so hold at the chip's receiving flops must be timed flat, with the
+  block's netlist and SPEF.
+
+``make check-views`` compares each committed model with flat timing of the
+block on its SPEF, arc by arc, at SS and FF, and fails on any arc more
+than 5 ps apart. ``make check-views-bad`` moves one setup arc of
+``tone_data[40]`` by 10 ps and must see it fail. scripts/signoff.sh runs
+both on the views in build/views.
+
+On F2's database every setup, hold and insertion arc agreed within
+0.01 ps at both corners (220 setup, 216 hold and 4 insertion arcs), and
+check-views failed on the output arcs of ``scan_out[0]``, ``[1]``, ``[4]``
+and ``[7]``, which the model put 6.9 to 16.6 ps early. The model leaves
+out the wire from each output's driver to its pin, and in F2 those
+drivers sat far from their pins. F3 is the first run with the drivers
+placed at their pins (flow/port_buffers.tcl). Until its views pass
+check-views, the chip should time the block flat from its netlist and
+SPEF with the committed SDC.
 
 Pin table
 ---------
+
+The table below is generated by scripts/pin_table.tcl from F2's final
+database. The floorplan script places the pins by query on the frozen
+outline, and the table has not been regenerated from a run of the
+current flow.
 
 .. include:: pins.inc
