@@ -91,7 +91,7 @@ recomputed and found sound. The fixes are in *Sounder plan* and
        centre. Every region is held to about 55%.
      - floorplan check (area per region), global-route congestion on the
        first full run
-     - placed P3: centre column 58.5%, above the 55% aim and under the check's 60%; other regions 48 to 57% (runs/placement.rst). Run F2: no global-route overflow (24.5% of resources used), routed to zero violations; the centre column reached 65.1% after the clock tree and repair
+     - placed P3: centre column 58.5%, above the 55% aim and under the check's 60%; other regions 48 to 57% (runs/placement.rst). Run F2: no global-route overflow (24.5% of resources used), routed to zero violations; the centre column reached 65.1% after the clock tree and repair. Run F3 (STATIONS = 14): the centre column is 63.5% routed, north bands 48.6 to 58.9%. The station contexts sit in the centre column, because every context hangs on the station table's one shared add and read port, which the sweep and noise sums of all four chains reach, so nothing pulls a context out to a slice
    * - R8
      - Stock macro row halos leave 4 um of rows in an 8 um channel, about
        158 um2 for 155 um2 of registers and adders. The planned tap script

@@ -48,12 +48,15 @@ C7     1fb4fa8         own CTS    +38.3      0           +9.0 ps   0 at global  
                        stage,     (+17.9                 (1,082    route           run
                        global     global                 buffers)
                        route      route)
+F3     1fb4fa8         sign-off   +20.5      0           -3.2 ps   0 at global     0      9,100
+       (clean          (FAIL)     (ext.,     (ext.)      (ext.)    route
+       checkout)                  after ECO)
 =====  ==============  =========  =========  ==========  ========  ==============  =====  =========================
 
 Records: placement.rst (P1 to P3), cts_stock.rst (C0), cts_trunk.rst (C1 to
 C3; C1 and C3 stopped on the hold buffer limit and are in the record
 only), cts_round2.rst (C4 to C8; C5 to C7 are in the record only),
-route.rst (F1, F2), stations.rst (C1, S14), cts_round3.rst (T1, T2, C5,
+route.rst (F1, F2, F3), stations.rst (C1, S14), cts_round3.rst (T1, T2, C5,
 C7), correlation.rst (attempts on F2's extraction).
 
 The layout pictures placed.png (P3) and routed.png (F2, fill cells left

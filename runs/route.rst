@@ -165,3 +165,60 @@ Extracted hold WNS              not reached     +2.0 ps
 
 Not run or not checked: an ECO after routing, the resets after a scan
 shift, capture-mode scan, and IR drop with real bump positions.
+
+F3: the closure run
+-------------------
+
+F3 is ``make signoff SIGNOFF_ARGS=--record`` from an empty build folder on
+a clean checkout of commit 1fb4fa8 (STATIONS = 14, fitted RC, stage
+margins, SLVT tree with ICGx3 SRAM gates, scan_en tree rebuilt, ECO), on 8
+threads. A second build from a clean checkout of e408001 gave the same
+3_place, 4_cts and 5_1_grt databases bit for bit (sha1 5ed5ca29, d6712fc8,
+eaf5c965), so the flow repeats exactly at this thread count.
+
+===================  =========  =======  ==========  =========================
+Stage                Setup WNS  Hold     Hold cells  Other
+===================  =========  =======  ==========  =========================
+placement            +103.6 ps  not run  0           54,040 cells with taps
+clock tree           +58.5 ps   +9.5 ps  1,104       spread 71.0 ps SS, 58.0 FF
+global route         +17.6 ps   +10.0    284         0 overflow, 58,008 cells
+detailed route       not read   not read             0 violations, 1 h 48 min,
+                                                     24.8 GB
+extracted, pre-ECO   -26.8 ps   -6.6 ps              TNS -51.3 ps
+after the ECO        +20.5 ps   -3.2 ps              sign-off, every corner
+===================  =========  =======  ==========  =========================
+
+Detailed routing converged (19,770, 2,600, 1,661, 35, 2 and 0 violations).
+Extraction took 44 ps of setup off the global-route figure, against 2 ps
+in F2, and the ECO's two Vt swaps (``_49969_`` OA21x2 and ``place4421``
+BUFx5 to SLVT) brought setup back to +20.5 ps at SS.
+
+Sign-off ended SIGNOFF FAIL (22 passed; failed routing, lvs, parasitics,
+slack; open clocks, electrical)::
+
+    fail opens: 5 of 54768 signal nets open: _18125_ (_50106_/A on M1 ... does not reach _50099_/A), net4412, net4417 ...
+    fail hold/func/FF: -0.003224 ns, chain[2].u_despreader.write_data[0][21]$_DFF_P_/QN to chain[2].u_ram_p0_h0.u_mem/wd_in[21]; 5 of 24620 endpoints miss
+    fail slew/func/TT: 102.45 ps (at most 60), chain[3].u_group_sum.sum_i[0]$_DFFE_PP_/CLK; 15 of 11492 pins over
+    fail slew/func/SS: 8 pins over; worst place5835/A 0.3275 ns (at most 0.32)
+
+The five open nets are exactly the nets of the two swapped cells. The ECO
+starts and ends an incremental global route around the swap (without it
+the swap crashes in the global router's callback), and ending it replaces
+the wires of the dirtied nets with guides only. The ECO must route those
+nets again, or swap without the global router; neither was run. The hold
+misses are SRAM write-data inputs at FF, 3 ps short after hold repair at
+global route, with the SRAM offset at 20 ps. The clock-pin slew comes from
+leaf groups that the trim moved onto taps up to 60 um away. The scan-enable
+slew of F2 (1.03 ns on 61 pins) is gone; 8 pins on repair buffers sit 7.5 ps
+over 0.32 ns.
+
+Our own checks: 13 passed, 2 open, 2 failed. clock_skew 83.2 ps at SS (65.1
+without SRAMs) and 60.8 ps at FF; sram_hold worst -6.6 ps at
+``chain[1].u_ram_p0_h1.u_mem/wd_in[35]`` (own SPEF, pre-ECO hold figure);
+stage_margins fails on the clock tree (58.5 less 30 exceeds the extracted
+20.5 by 8.0 ps: the tree stage ended far above its margin and global route
+took 41 ps); correlation 171 of 200 and 52.3%; check_views passed at SS and
+FF with the output drivers at their pins; check_floorplan on the routed
+database puts the centre column at 63.5% (north bands 48.6 to 58.9%).
+Power 57.7 mW on the workload (38.2 mW in the SRAMs), static drop 1.24%
+(8.7 mV), utilisation_pct 74.8%, 9,100 um2 of cells.
