@@ -5,6 +5,15 @@ if {![dict exists {slow SS fast FF} $corner]} {
   exit 1
 }
 set process [dict get {slow SS fast FF} $corner]
+
+# A SPEF that is named must be there. Only a run without SPEF in its
+# environment, such as a bad case on the clock tree's database, estimates.
+set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
+if {[info exists ::env(SPEF)] && ![file isfile $spef]} {
+  puts "$script_name: FAIL SPEF '$spef' is missing"
+  exit 1
+}
+
 source $::env(TECH_DIR)/liberty_suppressions.tcl
 set lib_dir $::env(TECH_DIR)/lib/NLDM
 foreach vt {LVT RVT SLVT} {
@@ -18,10 +27,9 @@ read_liberty $lib_dir/fakeram_256x64.lib
 
 # DESIGN AND PARASITICS
 read_db $::env(DB)
-set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
 if {$spef ne ""} {
   read_spef $spef
-  set parasitics "SPEF [file tail $spef]"
+  set parasitics "SPEF $spef"
 } else {
   source $::env(TECH_DIR)/setRC.tcl
   set guided 0

@@ -1,10 +1,17 @@
 .PHONY: clock-skew clock-skew-bad sram-hold sram-hold-bad stage-margins stage-margins-bad check-floorplan-routed \
 	check-floorplan-routed-bad
 
+# SIGN-OFF DATABASE AND PARASITICS
+# Our own post-route timing reads the database that signoff/sounder.toml
+# names and the extraction that sign-off made of it for each corner, so that
+# both time the same parasitics. The flow's 6_final.spef is not read.
+SIGNOFF_DIR       ?= build/signoff/sounder
+SIGNOFF_DB        ?= $(RESULTS)/6_final.odb
+SIGNOFF_SPEF_SLOW ?= $(SIGNOFF_DIR)/parasitics/SS.spef
+SIGNOFF_SPEF_FAST ?= $(SIGNOFF_DIR)/parasitics/FF.spef
+
 CLOCK_DIR  = build/clock
-CLOCK_DB   ?= $(RESULTS)/6_final.odb
-CLOCK_SPEF ?= $(RESULTS)/6_final.spef
-CLOCK_TOOL  = env TECH_DIR=$(TECH_DIR) DB=$(CLOCK_DB) SPEF=$(CLOCK_SPEF) openroad -no_splash -exit
+CLOCK_TOOL = env TECH_DIR=$(TECH_DIR) DB=$(SIGNOFF_DB) openroad -no_splash -exit
 
 # CLOCK SKEW
 # Both corners run, each in its own session, before the result is taken.
@@ -12,7 +19,9 @@ clock-skew:
 	mkdir -p $(CLOCK_DIR)
 	status=0; \
 	for corner in slow fast; do \
-	  CORNER=$$corner $(CLOCK_TOOL) scripts/clock_skew.tcl > $(CLOCK_DIR)/skew_$$corner.log 2>&1 || status=1; \
+	  spef=$(SIGNOFF_SPEF_SLOW); \
+	  if [ $$corner = fast ]; then spef=$(SIGNOFF_SPEF_FAST); fi; \
+	  CORNER=$$corner SPEF=$$spef $(CLOCK_TOOL) scripts/clock_skew.tcl > $(CLOCK_DIR)/skew_$$corner.log 2>&1 || status=1; \
 	  grep '^clock_skew:' $(CLOCK_DIR)/skew_$$corner.log || tail -5 $(CLOCK_DIR)/skew_$$corner.log; \
 	done; \
 	exit $$status
@@ -35,7 +44,7 @@ clock-skew-bad: $(CLOCK_DIR)/bad/skew_bad.odb
 sram-hold:
 	mkdir -p $(CLOCK_DIR)
 	status=0; \
-	CORNER=fast REPORT=$(CLOCK_DIR)/sram_hold.rpt $(CLOCK_TOOL) scripts/sram_hold.tcl > $(CLOCK_DIR)/sram_hold.log 2>&1 || status=1; \
+	CORNER=fast SPEF=$(SIGNOFF_SPEF_FAST) REPORT=$(CLOCK_DIR)/sram_hold.rpt $(CLOCK_TOOL) scripts/sram_hold.tcl > $(CLOCK_DIR)/sram_hold.log 2>&1 || status=1; \
 	grep '^sram_hold:' $(CLOCK_DIR)/sram_hold.log || tail -5 $(CLOCK_DIR)/sram_hold.log; \
 	exit $$status
 
@@ -51,20 +60,31 @@ sram-hold-bad: $(CLOCK_DIR)/bad/hold_bad.odb
 	CORNER=fast TECH_DIR=$(TECH_DIR) DB=$< scripts/expect_fail.sh sram-hold-bad \
 	  'FAIL chain\[1\]\.u_ram_p0_h0\.u_mem/[a-z_]+\[?[0-9]*\]? hold slack -' -- \
 	  openroad -no_splash -exit scripts/sram_hold.tcl
+	CORNER=fast TECH_DIR=$(TECH_DIR) DB=$< SPEF=$(CLOCK_DIR)/bad/absent.spef scripts/expect_fail.sh sram-hold-bad \
+	  "FAIL SPEF '.*/absent.spef' is missing" -- \
+	  openroad -no_splash -exit scripts/sram_hold.tcl
 
 # STAGE MARGINS
-# The extracted WNS comes from sign-off's report, or from the slow-corner log
-# of clock-skew when that ran on a SPEF.
-MARGINS_EXTRACTED ?= build/signoff/sounder/report.json
+# Each stage is held to the extracted WNS of the routed database before the
+# ECO, because the ECO's Vt swaps recover setup that the margins of the
+# earlier stages must not count on. Sign-off's WNS after the ECO is printed
+# for reference only.
+MARGINS_ECO     ?= $(REPORTS)/5_4_eco.rpt
+MARGINS_SIGNOFF ?= $(SIGNOFF_DIR)/report.json
 STAGE_MARGINS = $(PYTHON) scripts/stage_margins.py --logs $(RUN_DIR)/logs/asap7/sounder/base \
-	--reports $(REPORTS) --extracted $(MARGINS_EXTRACTED)
+	--reports $(REPORTS) --signoff $(MARGINS_SIGNOFF)
 
 stage-margins:
-	$(STAGE_MARGINS) --margins flow/margins.txt
+	$(STAGE_MARGINS) --eco $(MARGINS_ECO) --margins flow/margins.txt
 
+# A margin file that promises too much, and an ECO report in which the ECO
+# recovered 452 ps, so that every stage would pass against its result.
 stage-margins-bad:
-	scripts/expect_fail.sh stage-margins-bad 'FAIL placement WNS .* exceeds the extracted WNS' -- \
-	  $(STAGE_MARGINS) --margins tests/cases/margins_bad.txt
+	scripts/expect_fail.sh stage-margins-bad 'FAIL placement WNS .* exceeds the extracted WNS before the ECO' -- \
+	  $(STAGE_MARGINS) --eco $(MARGINS_ECO) --margins tests/cases/margins_bad.txt
+	scripts/expect_fail.sh stage-margins-bad 'ECO gain \+452\.0 ps' \
+	  'FAIL global_route WNS .* exceeds the extracted WNS before the ECO -412\.0 ps' -- \
+	  $(STAGE_MARGINS) --eco tests/cases/eco_bad.rpt --margins flow/margins.txt
 
 # FLOORPLAN CHECK ON THE ROUTED DATABASE
 ROUTED_DB ?= $(RESULTS)/6_final.odb

@@ -13,7 +13,7 @@ RC_LIBS      = $(foreach vt,LVT RVT SLVT,$(addprefix $(TECH_DIR)/lib/NLDM/asap7s
 .PHONY: rc-fit rc-split check-rc check-rc-bad
 
 # EXTRACTION AND ROUTED LENGTHS
-$(RC_DIR)/extracted.spef: $(RC_ROUTED_DB) scripts/extract_rc.tcl
+$(RC_DIR)/extracted.spef $(RC_DIR)/net_layers.tsv &: $(RC_ROUTED_DB) scripts/extract_rc.tcl
 	mkdir -p $(RC_DIR)
 	ROUTED_DB=$< RC_DIR=$(RC_DIR) RCX_RULES=$(TECH_DIR)/rcx_patterns.rules \
 	  openroad -no_splash -threads 2 -exit scripts/extract_rc.tcl > $(RC_DIR)/extract.log 2>&1
@@ -61,18 +61,22 @@ rc-split: $(RC_SPLIT_DIR)/layout.tsv $(RC_DIR)/extracted.spef $(RC_DIR)/grt_laye
 	  --paths $(RC_SPLIT_DIR)/paths_grt.json $(RC_SPLIT_DIR)/paths_routed.json | tee $(RC_SPLIT_DIR)/split.log
 
 # CORRELATION AT GLOBAL ROUTE
-RC_CORRELATE = $(PYTHON) scripts/correlation.py --grt-db $(RC_GRT_DB) --routed-db $(RC_ROUTED_DB) \
-	--spef $(RC_DIR)/extracted.spef --lengths $(RC_DIR)/net_layers.tsv --sdc $(RC_SDC) --liberty $(RC_LIBS)
+# The estimate is held to sign-off's slow-corner extraction of the final
+# database (scripts/post_route.mk). Our own extraction above only gives the
+# routed length of each net, which picks the nets over 20 um.
+RC_LENGTHS  ?= $(RC_DIR)/net_layers.tsv
+RC_CORRELATE = $(PYTHON) scripts/correlation.py --grt-db $(RC_GRT_DB) --routed-db $(SIGNOFF_DB) \
+	--spef $(SIGNOFF_SPEF_SLOW) --lengths $(RC_LENGTHS) --sdc $(RC_SDC) --liberty $(RC_LIBS)
 
-check-rc: $(RC_DIR)/extracted.spef
+check-rc: $(RC_LENGTHS)
 	$(RC_CORRELATE) --rc $(RC_FILES) --out $(RC_DIR)/correlation
 
-check-rc-bad: $(RC_DIR)/extracted.spef
+check-rc-bad: $(RC_LENGTHS)
 	scripts/expect_fail.sh check-rc-bad 'FAIL net capacitance' -- \
 	  $(RC_CORRELATE) --rc $(RC_FILES) tests/cases/layer_rc_halved.tcl --out $(RC_DIR)/correlation_bad
 	scripts/expect_fail.sh check-rc-bad 'FAIL .*rc_fit_bad.tsv:4: a length or via count is not a number' -- \
-	  $(PYTHON) scripts/fit_rc.py --layers tests/cases/rc_fit_bad.tsv --spef $(RC_DIR)/extracted.spef \
+	  $(PYTHON) scripts/fit_rc.py --layers tests/cases/rc_fit_bad.tsv --spef $(SIGNOFF_SPEF_SLOW) \
 	  --kit $(RC_KIT) --output $(RC_DIR)/layer_rc_bad.tcl --command check-rc-bad
 	scripts/expect_fail.sh check-rc-bad 'FAIL .*rc_split_bad.tsv:7: cannot parse' -- \
-	  $(PYTHON) scripts/rc_split.py --layout tests/cases/rc_split_bad.tsv --lengths $(RC_DIR)/net_layers.tsv \
-	  --estimate $(RC_DIR)/grt_layers.tsv --spef $(RC_DIR)/extracted.spef --rc $(RC_FILES)
+	  $(PYTHON) scripts/rc_split.py --layout tests/cases/rc_split_bad.tsv --lengths $(RC_LENGTHS) \
+	  --estimate $(RC_DIR)/grt_layers.tsv --spef $(SIGNOFF_SPEF_SLOW) --rc $(RC_FILES)

@@ -26,6 +26,8 @@ fi
 verdict=$(tail -n 1 build/own/signoff.log)
 
 # OWN CHECKS
+# Those that time the layout read the database and the SPEF of each corner
+# that sign-off extracted into $OUT.
 passed=0
 open=0
 failed=0
@@ -55,6 +57,7 @@ own() {
 checks=(
   "check_cells check-cells-final"
   "check_floorplan check-floorplan-routed"
+  "check_wires check-wires"
   "clock_skew clock-skew"
   "sram_hold sram-hold"
   "stage_margins stage-margins"
@@ -67,13 +70,14 @@ for entry in "${checks[@]}"; do
   set -- $entry
   name=$1
   shift
-  own "$name" make --no-print-directory RUN_DIR="build/$RUN" "$@"
+  own "$name" make --no-print-directory RUN_DIR="build/$RUN" SIGNOFF_DIR="$OUT" "$@"
 done
 
 # Each of our own checks is also shown failing on its bad input.
-for target in check-floorplan-routed-bad clock-skew-bad sram-hold-bad stage-margins-bad \
+for target in check-floorplan-routed-bad check-wires-bad clock-skew-bad sram-hold-bad stage-margins-bad \
     check-rc-bad scan-flush-bad xcheck-bad check-views-bad; do
-  own "${target//-/_}" make --no-print-directory RUN_DIR="build/$RUN" VIEWS_CHECKED=build/views "$target"
+  own "${target//-/_}" make --no-print-directory RUN_DIR="build/$RUN" SIGNOFF_DIR="$OUT" VIEWS_CHECKED=build/views \
+    "$target"
 done
 
 # VERDICT

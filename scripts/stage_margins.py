@@ -14,7 +14,13 @@ STAGES = {
     "clock_tree": ("reports", "4_cts_summary.rpt", "setup_wns_ss_ps"),
     "global_route": ("logs", "5_1_grt.json", "globalroute__timing__setup__ws"),
 }
-SIGNOFF_KEYS = ("setup_slack_func_slow_ns", "setup_slack_ns")
+SIGNOFF_KEYS = ("setup_slack_func_SS_ns", "setup_slack_ns")
+
+# Lines of the ECO report, each with the setup WNS at SS in ps. The before
+# line is timed on the extraction of the routed database, ahead of any change.
+ECO_BEFORE = re.compile(r"^before: setup WNS (\S+) ps")
+ECO_AFTER = re.compile(r"^after, extracted again: setup WNS (\S+) ps")
+ECO_NO_CHANGE = re.compile(r"^no change\b")
 
 
 class Failure(Exception):
@@ -65,23 +71,35 @@ def stage_wns(folders, stage):
     return number(found[0], f"{path} {key}"), f"{name} {key}"
 
 
-# A sign-off report.json gives the slack in ns, our own STA log in ps.
-def extracted_wns(path):
+def eco_wns(path):
     if not path.is_file():
-        raise Failure(f"extracted timing {path} is missing")
-    if path.suffix == ".json":
-        figures = json.loads(path.read_text()).get("figures", {})
-        for key in SIGNOFF_KEYS:
-            if key in figures:
-                return 1000.0 * number(figures[key], f"{path} {key}"), f"{path} {key}"
-        raise Failure(f"{path} has none of {', '.join(SIGNOFF_KEYS)}")
-    text = path.read_text()
-    if not re.search(r"^clock_skew: .*corner slow .*SPEF", text, re.M):
-        raise Failure(f"{path} is not a slow-corner run on extracted parasitics")
-    found = re.findall(r"^clock_skew: slow worst setup slack (\S+) ps", text, re.M)
-    if len(found) != 1:
-        raise Failure(f"{path} has {len(found)} slow-corner setup slack lines")
-    return number(found[0], str(path)), str(path)
+        raise Failure(f"ECO report {path} is missing")
+    lines = path.read_text().splitlines()
+    before = [match[1] for match in map(ECO_BEFORE.match, lines) if match]
+    after = [match[1] for match in map(ECO_AFTER.match, lines) if match]
+    unchanged = [line for line in lines if ECO_NO_CHANGE.match(line)]
+    if len(before) != 1:
+        raise Failure(f"{path} has {len(before)} lines 'before: setup WNS <number> ps', expected 1")
+    wns = number(before[0], f"{path} before")
+    if after and unchanged:
+        raise Failure(f"{path} has both an 'after, extracted again' and a 'no change' line")
+    if unchanged:
+        return wns, 0.0
+    if len(after) != 1:
+        raise Failure(f"{path} has {len(after)} lines 'after, extracted again: setup WNS <number> ps' "
+                      "and no 'no change' line")
+    return wns, number(after[0], f"{path} after") - wns
+
+
+# Sign-off's WNS is after the ECO, so it is printed and not compared.
+def signoff_wns(path):
+    if not path.is_file():
+        raise Failure(f"sign-off report {path} is missing")
+    figures = json.loads(path.read_text()).get("figures", {})
+    for key in SIGNOFF_KEYS:
+        if key in figures:
+            return 1000.0 * number(figures[key], f"{path} {key}"), f"{path.name} {key}"
+    raise Failure(f"{path} has none of {', '.join(SIGNOFF_KEYS)}")
 
 
 def main():
@@ -89,17 +107,21 @@ def main():
     parser.add_argument("--margins", type=pathlib.Path, default="flow/margins.txt")
     parser.add_argument("--logs", type=pathlib.Path, default="build/flow/logs/asap7/sounder/base")
     parser.add_argument("--reports", type=pathlib.Path, default="build/flow/reports/asap7/sounder/base")
-    parser.add_argument("--extracted", type=pathlib.Path, required=True)
+    parser.add_argument("--eco", type=pathlib.Path, required=True, help="5_4_eco.rpt")
+    parser.add_argument("--signoff", type=pathlib.Path, required=True, help="sign-off report.json")
     arguments = parser.parse_args()
 
     failures = 0
     try:
         margins = read_margins(arguments.margins)
-        extracted, source = extracted_wns(arguments.extracted)
-    except Failure as failure:
+        extracted, gain = eco_wns(arguments.eco)
+        final, source = signoff_wns(arguments.signoff)
+    except (Failure, OSError, ValueError) as failure:
         print(f"stage_margins: FAIL {failure}")
         return 1
-    print(f"stage_margins: extracted WNS {extracted:.1f} ps from {source}")
+    print(f"stage_margins: extracted WNS before the ECO {extracted:.1f} ps, ECO gain {gain:+.1f} ps "
+          f"({arguments.eco.name})")
+    print(f"stage_margins: sign-off WNS after the ECO {final:.1f} ps ({source}), not compared")
     print("stage_margins: stage          WNS ps  margin ps  WNS - margin")
     folders = {"logs": arguments.logs, "reports": arguments.reports}
     for stage in STAGES:
@@ -113,7 +135,7 @@ def main():
         print(f"stage_margins: {stage:<13} {wns:7.1f} {margins[stage]:10.1f} {bound:13.1f}   ({source})")
         if bound > extracted:
             print(f"stage_margins: FAIL {stage} WNS {wns:.1f} ps less its margin {margins[stage]:.1f} ps "
-                  f"exceeds the extracted WNS {extracted:.1f} ps by {bound - extracted:.1f} ps")
+                  f"exceeds the extracted WNS before the ECO {extracted:.1f} ps by {bound - extracted:.1f} ps")
             failures += 1
     if failures:
         print(f"stage_margins: {failures} failures")
