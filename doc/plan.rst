@@ -330,7 +330,16 @@ Clock tree
   slow corner the offset grows to about 40 ps, which only costs the short
   register-to-SRAM paths inside the channel.
 * The whole spread within clk, SRAM offset included, stays within the
-  80 ps skew limit.
+  80 ps skew limit. We split it at the slow corner as one budget: the
+  registers within 15 ps of their median at the tree stage, every SRAM no
+  earlier than the latest register less 66 ps, and 14 ps left for routing,
+  which widened the spread by 12 ps between the tree and the extraction in
+  run F3. Hold cells take what the SRAM offset no longer gives, and the
+  flow repairs the SRAM inputs to 15 ps more hold than the rest, the loss
+  that F3 measured on them between global route and extraction.
+* No move of the trim may leave a clock pin over 50 ps of slew at the tree
+  stage's estimate, below sign-off's 60 ps. Leaf nets that the builder
+  spreads over scattered registers can still exceed it (run C8).
 * clk_mac has a small tree at the south centre, fed from its west pin.
 
 The tree as built differs from this plan in who draws the trunk. The

@@ -7,6 +7,10 @@ export CTS_BUF_LIST         = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE     = 24
 export CTS_CLUSTER_DIAMETER = 40
 export CTS_GATE_FANOUT      = 32
+# Trunk non-default rule only: the spaced rule on the leaf nets made their
+# extraction 23% below the estimate (runs/correlation.rst).
+export CTS_ARGS             = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+	-sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -buf_list {$(CTS_BUF_LIST)} -apply_ndr root_only
 export CTS_SRAM_GATE        = ICGx3_ASAP7_75t_L
 export PRE_CTS_TCL          = $(FLOW_DIR)/cts.tcl
 
@@ -23,17 +27,25 @@ export CTS_TRUNK_STEP       = 0
 # Register groups outside the window around the median at the slow corner
 # are moved. SRAMs are clocked CTS_SRAM_EARLY ps ahead of their channel at
 # the fast corner, within CTS_SKEW_LIMIT of the latest register. The limit
-# keeps 8 ps of the 80 ps skew budget for repair and legalisation.
+# keeps 14 ps of the 80 ps skew budget for routing (doc/plan.rst).
 export CTS_TRIM_BUFFER       = BUFx4_ASAP7_75t_L
 export CTS_TRIM_EARLY        = 15
 export CTS_TRIM_LATE         = 15
 export CTS_SRAM_EARLY        = 20
-export CTS_SKEW_LIMIT        = 72
+export CTS_SKEW_LIMIT        = 66
 # Late leaf groups at the west end found no earlier tap within 30 um (C5).
 export CTS_TAP_DISTANCE      = 60
 export CTS_SRAM_TAP_DISTANCE = 100
 export CTS_TAP_WIRE_SLOW     = 0.31
 export CTS_TAP_WIRE_FAST     = 0.19
+# A move that leaves a pin of its new net over CTS_CLOCK_SLEW ps at the
+# placement estimate goes back. The estimate read 158 ps where the routed
+# block read 111 ps at SS (run F3), against sign-off's 60 ps.
+export CTS_CLOCK_SLEW        = 50
+# Splitting the long leaf nets chained buffers on scattered registers and
+# spread the tree to 219 ps (runs/cts_round4.rst), so it is off.
+export CTS_SPLIT_BUFFER      = BUFx8_ASAP7_75t_SL
+export CTS_SPLIT_SPAN        = 0
 
 # SCAN ORDER AFTER THE TREE
 # A hop whose estimated hold slack falls CTS_SCAN_TOLERANCE ps short costs
@@ -50,3 +62,5 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
 export CTS_FUNC_SDC           = $(SOUNDER_ROOT)/constraints/func.sdc
 export HOLD_SLACK_MARGIN      = 10
+# The clock's 8 ps of hold uncertainty and 15 ps more at the SRAM inputs.
+export CTS_SRAM_HOLD_UNCERTAINTY = 23

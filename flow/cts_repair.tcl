@@ -8,7 +8,8 @@ estimate_parasitics -placement
 report_clock_skew -setup -scenes slow -digits 1 > $::env(REPORTS_DIR)/4_cts_skew_built.rpt
 report_clock_skew -hold -scenes fast -digits 1 >> $::env(REPORTS_DIR)/4_cts_skew_built.rpt
 
-# TRIM AND SCAN ORDER
+# LONG LEAF NETS, TRIM AND SCAN ORDER
+source $::env(FLOW_DIR)/cts_split.tcl
 source $::env(FLOW_DIR)/cts_skew.tcl
 source $::env(FLOW_DIR)/scan_order.tcl
 estimate_parasitics -placement
@@ -52,6 +53,14 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns 100 -verbose
 
 # HOLD
+# Routing took about 13 ps of hold off the SRAM inputs between global route
+# and extraction in run F3. The flow repairs those paths to that much more
+# through a hold uncertainty on the SRAM clock pins, which goes on to the
+# global route stage in its SDC and is never part of sign-off's constraints.
+# A pin's uncertainty replaces the clock's, so it carries both.
+foreach memory [get_cells -hierarchical -filter "ref_name == fakeram_256x64"] {
+  set_clock_uncertainty -hold $::env(CTS_SRAM_HOLD_UNCERTAINTY) [get_pins [get_full_name $memory]/clk]
+}
 source $::env(FLOW_DIR)/cts_hold.tcl
 detailed_placement
 check_placement

@@ -37,6 +37,21 @@ dict for {corner values} $arrivals {
   summary_line $report "clock_spread_ps_$corner [format %.1f [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]"
 }
 
+# CLOCK PIN SLEW
+# Worst over the corners, with the count over the tree's target.
+set worst_slew 0.0
+set worst_pin ""
+set over 0
+dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+  set slew [get_property $pin slew_max]
+  if {$slew > $::env(CTS_CLOCK_SLEW)} { incr over }
+  if {$slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_pin [get_full_name $pin]
+  }
+}
+summary_line $report "clock_pin_slew_ps [format %.1f $worst_slew] at $worst_pin, $over pins over $::env(CTS_CLOCK_SLEW)"
+
 # SRAM OFFSET
 set fast_latency {}
 dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {

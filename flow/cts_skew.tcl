@@ -132,7 +132,7 @@ proc pick_tap {group taps score distance} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   dict for {net tap} $taps {
     lassign $tap tap_x tap_y slow fast driver
-    if {$driver eq $group || $net eq $own} continue
+    if {$driver eq $group || $net eq $own || [dict exists $::rejected_taps [list $group $net]]} continue
     set span [expr {double(abs($tap_x - $x) + abs($tap_y - $y)) / $dbu}]
     if {$span > $distance || [feeds_from $net $group]} continue
     set value [apply $score [expr {$slow + $::env(CTS_TAP_WIRE_SLOW) * $span - $here_slow}] \
@@ -168,11 +168,40 @@ proc remove_idle_buffers {net} {
   }
 }
 
+# SLEW GUARD
+# A move hangs its group on a net that may already be long, so every net
+# that took a group is timed again, and the last groups moved onto a net
+# whose worst pin is over CTS_CLOCK_SLEW ps go back, one at a time
+# (net_slew in flow/cts_split.tcl).
+proc apply_moves {moves} {
+  set applied {}
+  foreach move $moves {
+    lassign $move group net
+    # Two groups picked in one pass may each take a net below the other.
+    if {[feeds_from $net $group]} continue
+    lappend applied [list $group [[group_input $group] getNet] $net]
+    move_group $group $net
+  }
+  estimate_parasitics -placement
+  set reverted 0
+  foreach move [lreverse $applied] {
+    lassign $move group old net
+    if {[net_slew $net] <= $::env(CTS_CLOCK_SLEW)} continue
+    move_group $group $old
+    estimate_parasitics -placement
+    dict set ::rejected_taps [list $group $net] 1
+    incr reverted
+  }
+  foreach move $applied { remove_idle_buffers [lindex $move 1] }
+  return [list [expr {[llength $applied] - $reverted}] $reverted]
+}
+
 # REGISTER GROUPS
 # Groups whose mean at the slow corner lies more than CTS_TRIM_EARLY ps
 # before the median or CTS_TRIM_LATE ps after it are moved, and the
 # latencies are read again after each pass.
 set ::trim_count 0
+set ::rejected_taps {}
 for {set pass 1} {$pass <= 3} {incr pass} {
   set means [group_latencies]
   set weighted {}
@@ -196,18 +225,11 @@ for {set pass 1} {$pass <= 3} {incr pass} {
       lappend delays $group
     }
   }
-  set old_nets {}
-  foreach move $moves {
-    # Two groups picked in one pass may each take a net below the other.
-    if {[feeds_from [lindex $move 1] [lindex $move 0]]} continue
-    lappend old_nets [[group_input [lindex $move 0]] getNet]
-    move_group {*}$move
-  }
-  foreach net $old_nets { remove_idle_buffers $net }
+  lassign [apply_moves $moves] moved reverted
   foreach group $delays { delay_group $group }
   estimate_parasitics -placement
-  puts "cts_skew: pass $pass, centre [format %.1f $centre] ps at slow, [llength $moves] groups moved, [llength $delays] delayed"
-  if {[llength $moves] + [llength $delays] == 0} break
+  puts "cts_skew: pass $pass, centre [format %.1f $centre] ps at slow, $moved groups moved, $reverted moved back, [llength $delays] delayed"
+  if {$moved + [llength $delays] == 0} break
 }
 
 # SRAM OFFSET
@@ -274,18 +296,11 @@ for {set pass 1} {$pass <= 5} {incr pass} {
       lappend delays $group
     }
   }
-  set old_nets {}
-  foreach move $moves {
-    # Two groups picked in one pass may each take a net below the other.
-    if {[feeds_from [lindex $move 1] [lindex $move 0]]} continue
-    lappend old_nets [[group_input [lindex $move 0]] getNet]
-    move_group {*}$move
-  }
-  foreach net $old_nets { remove_idle_buffers $net }
+  lassign [apply_moves $moves] moved reverted
   foreach group $delays { delay_group $group }
   estimate_parasitics -placement
-  puts "cts_skew: SRAM pass $pass, [llength $moves] SRAM clocks moved, [llength $delays] delayed"
-  if {[llength $moves] + [llength $delays] == 0} break
+  puts "cts_skew: SRAM pass $pass, $moved SRAM clocks moved, $reverted moved back, [llength $delays] delayed"
+  if {$moved + [llength $delays] == 0} break
 }
 global_connect
 puts "cts_skew: $::trim_count trim buffers"

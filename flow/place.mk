@@ -7,3 +7,4 @@ export PRE_RESIZE_TCL                = $(FLOW_DIR)/pre_resize.tcl
 export POST_RESIZE_TCL               = $(FLOW_DIR)/post_resize.tcl
 export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/post_place.tcl
 export TNS_END_PERCENT               = 100
+export PLACE_MAX_FANOUT             = 24
