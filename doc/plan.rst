@@ -339,7 +339,7 @@ Clock tree
   that F3 measured on them between global route and extraction.
 * No move of the trim may leave a clock pin over 50 ps of slew at the tree
   stage's estimate, below sign-off's 60 ps. Leaf nets that the builder
-  spreads over scattered registers can still exceed it (run C8).
+  spreads over scattered registers can still exceed it (run G1).
 * clk_mac has a small tree at the south centre, fed from its west pin.
 
 The tree as built differs from this plan in who draws the trunk. The
