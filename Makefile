@@ -127,7 +127,7 @@ early: place
 	signoff run signoff/sounder.toml --early $(RESULTS)/3_place.odb --out build/signoff/early -j 8
 
 # CLOCK TREE
-CTS_INPUTS = $(RESULTS)/3_place.odb flow/config.mk flow/cts.mk flow/cts.tcl flow/cts_gates.tcl flow/cts_trunk.tcl flow/sram_map.tcl flow/cts_split.tcl flow/cts_skew.tcl flow/scan_order.tcl \
+CTS_INPUTS = $(RESULTS)/3_place.odb flow/config.mk flow/cts.mk flow/cts.tcl flow/cts_gates.tcl flow/cts_trunk.tcl flow/sram_map.tcl flow/cts_split.tcl flow/cts_sinks.tcl flow/cts_skew.tcl flow/scan_order.tcl \
 	flow/cts_repair.tcl flow/cts_hold.tcl flow/cts_report.tcl flow/margins.txt constraints
 
 cts: place

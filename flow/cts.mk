@@ -46,6 +46,11 @@ export CTS_CLOCK_SLEW        = 50
 # spread the tree to 219 ps (runs/cts_round4.rst), so it is off.
 export CTS_SPLIT_BUFFER      = BUFx8_ASAP7_75t_SL
 export CTS_SPLIT_SPAN        = 0
+# Sinks of a long leaf net over the slew limit move to a nearby leaf net of
+# equal latency instead (flow/cts_sinks.tcl). A distance of 0 turns it off.
+export CTS_SINK_SPAN         = 60
+export CTS_SINK_DISTANCE     = 40
+export CTS_SINK_TOLERANCE    = 20
 
 # SCAN ORDER AFTER THE TREE
 # A hop whose estimated hold slack falls CTS_SCAN_TOLERANCE ps short costs

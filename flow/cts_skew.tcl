@@ -51,13 +51,6 @@ proc is_sram_group {group} {
   return [string match fakeram* [[[lindex [dict get $group_sinks $group] 0] getMaster] getName]]
 }
 
-# Latency in ps at one pin of the clock network.
-proc pin_latency {iterm corner} {
-  set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  return [expr {[dict get $found clk $corner] * 1e12}]
-}
-
 # MOVES
 # A buffer left with no load after a move is removed.
 proc delay_group {group} {

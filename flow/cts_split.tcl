@@ -15,6 +15,13 @@ proc clock_sinks {net} {
   return $sinks
 }
 
+# Latency in ps at one pin of the clock network.
+proc pin_latency {iterm corner} {
+  set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [expr {[dict get $found clk $corner] * 1e12}]
+}
+
 proc net_slew {net} {
   set worst 0.0
   foreach iterm [$net getITerms] {

@@ -2,14 +2,14 @@
 # Units are those of the Liberty: kohm and fF per um.
 # Fitted on the global-route lengths and vias of signal nets over 20 um.
 set_layer_rc -layer M1 -resistance 7.04175E-02 -capacitance 1.00000E-10
-set_layer_rc -layer M2 -resistance 3.14285E-02 -capacitance 1.57938E-01
-set_layer_rc -layer M3 -resistance 3.86684E-02 -capacitance 1.76890E-01
-set_layer_rc -layer M4 -resistance 1.87706E-02 -capacitance 1.85915E-01
-set_layer_rc -layer M5 -resistance 1.66147E-02 -capacitance 1.61557E-01
-set_layer_rc -layer M6 -resistance 1.00228E-02 -capacitance 1.68327E-01
+set_layer_rc -layer M2 -resistance 3.12078E-02 -capacitance 1.61320E-01
+set_layer_rc -layer M3 -resistance 3.89027E-02 -capacitance 1.68144E-01
+set_layer_rc -layer M4 -resistance 1.95011E-02 -capacitance 1.82890E-01
+set_layer_rc -layer M5 -resistance 1.63804E-02 -capacitance 1.70821E-01
+set_layer_rc -layer M6 -resistance 9.80310E-03 -capacitance 1.68024E-01
 set_layer_rc -layer M7 -resistance 1.25311E-02 -capacitance 1.47030E-01
-set_layer_rc -via V1 -resistance 1.91177E-02
-set_layer_rc -via V2 -resistance 2.13546E-02
-set_layer_rc -via V3 -resistance 2.95667E-02
-set_wire_rc -signal -resistance 3.77432E-02 -capacitance 1.75201E-01
-set_wire_rc -clock -resistance 4.17510E-02 -capacitance 1.66939E-01
+set_layer_rc -via V1 -resistance 2.46110E-02
+set_layer_rc -via V2 -resistance 3.13819E-02
+set_layer_rc -via V3 -resistance 3.76574E-02
+set_wire_rc -signal -resistance 4.06344E-02 -capacitance 1.74149E-01
+set_wire_rc -clock -resistance 4.33501E-02 -capacitance 1.66415E-01

@@ -202,3 +202,38 @@ Not checked:
 * No guide of attempt 2 went through detailed routing.
 * flow/layer_rc.tcl in the repository still holds F2's values until
   ``make rc-fit`` is run again with these scripts.
+
+Split of F3
+-----------
+
+Before the closure flow's second round changed the tree, ``make rc-split``
+ran on F3's global route and routed database, with F3's own extraction
+and the committed per-layer RC (the values fitted on F2). Of the 200 worst
+extracted endpoints, 172 lie within 25 ps of their global-route slack::
+
+    within 25 ps: 172; same startpoint: 172; within with the clock part taken out: 146, with the data part taken out: 189
+    term                  mean     rms     min     max
+    slack                 -0.6    19.4   -55.0   +36.7
+    clock part            -2.3    13.0   -45.5   +54.4
+    data part             +1.7    22.3   -63.4   +64.9
+    launch latency       +34.3    35.2    -4.4   +51.0
+    capture latency      +29.2    29.5   +21.1   +38.3
+    endpoint                                                       slack   clock    data  largest step
+    chain[2].u_despreader.write_data[1][95]$_DFF_P_/D              -55.0   -10.2   -44.9  paths differ
+    chain[2].u_despreader.write_data[1][92]$_DFF_P_/D              -48.7    -6.7   -41.9  +13.1 ps into chain[2].u_despreader.group_symbol_stage[3][0]$_DFF_P_/QN (net _03694_)
+
+The data part carries the error of the worst paths. Taking it out leaves
+189 of 200 within 25 ps, while taking out the clock part leaves 146. The
+estimate puts both clock edges about 30 ps late (launch +34.3 ps and
+capture +29.2 ps on average), so the clock error mostly cancels on a path.
+Seven of the ten worst endpoints share one step, the QN net of
+``chain[2].u_despreader.group_symbol_stage[3][0]``, which fans out to the
+despreader's write data. The clock nets split into 647 on the default rule
+(C within 10% of the per-layer value for 56% of them) and 44 on the spaced
+rule (none within 10%, median 0.71 of the per-layer value).
+
+This led to the fourth attempt, of a different kind: layout-side changes
+in the closure flow that cost little timing. Placement repair limits fanout
+to 24, which splits nets such as ``_03694_`` and ``net4135``, and the tree
+keeps the spaced rule on its trunk only. Both are in run F4. The per-layer
+RC that F4 uses is still the one fitted on F2; it was not refitted on F3.

@@ -75,6 +75,12 @@ G5     G4 with an 80 um span limit   +90.9   +7.8   3,018   218.8,       129.5 (
                                                             139.0        over 50)
 G6     G5 on leaf nets only          +89.6   +1.4   2,931   139.9, 87.8  129.5 (43   -47.3, +1.0           stopped
                                                                          over 50)
+F4     closure flow (G2 with the     +91.7   +6.7   1,841   74.0, 74.0   173.3 (117  -3.5, +27.1           +56.9
+       fanout limit and 23 ps SRAM                                       over 50)
+       hold uncertainty)
+G7     F4's placement, sinks of      +95.3   +8.6   1,707   80.0, 63.6   130.2 (50   +4.3, +24.7           +64.8
+       long leaf nets moved to                                           over 50)
+       nearby leaf nets
 =====  ============================  ======  =====  ======  ===========  ==========  ====================  ========
 
 P4 (global placement of F3, placement margin 135 ps and a fanout limit of
@@ -99,6 +105,16 @@ G2 lost 9 ps of global-route WNS against G1, since the leaf nets then take
 the default rule. The closure run keeps it, because the spaced rule on the
 leaf nets made their extraction 23% below the estimate (runs/correlation.rst),
 and correlation is measured there.
+
+G7 (flow/cts_sinks.tcl) moves each sink of a leaf net over 50 ps that
+spans more than 60 um, farthest first, to the nearest leaf net of the same
+gate within 40 um whose driver's latency is within 20 ps of its own
+driver's; a move that takes the other net over 50 ps goes back. Of 1,146
+leaf nets, 8 were long, 30 sinks moved and 24 went back. The pins over
+50 ps fell from 117 to 50 and the worst from 173.3 to 130.2 ps
+(``u_fifo.u_mac_reset_sync.stages[1]``, which has no leaf net near it).
+Global route read +64.8 ps with 138 hold cells and no overflow. G7 came
+after F4 had started, so the closure flow gets it in the next run.
 
 What was not run: no trial was routed in detail, so the routed slew,
 spread and correlation of these trees are F4's alone. G1 used a pin hold
