@@ -5,7 +5,7 @@ The plan was reviewed before design work by working concrete cases through
 it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. Findings R1 to R12 come from that review and S1 to S4 from a second
-reading of the fixed plan. The SRAM access schedule, the 16-bit accumulator
+reading of the fixed plan. L1 to L6 come from reading the closure run F3. The SRAM access schedule, the 16-bit accumulator
 range, the 2,048-cycle sweep, the port budgets and the latency were
 recomputed and found sound. The fixes are in *Sounder plan* and
 *Sounder interface*.
@@ -183,3 +183,63 @@ recomputed and found sound. The fixes are in *Sounder plan* and
        record port stays valid.
      - ``+test=rst``, ``+test=crossing``
      - passed (bench, commit 23aceac)
+   * - L1
+     - The ECO ended the incremental global router after its Vt swaps,
+       which replaced the wires of the swapped cells' nets by guides: five
+       open nets at routing, LVS and parasitics in F3.
+     - layout
+     - Swaps are chosen in a session that is thrown away and applied by
+       ``swapMaster`` to a fresh routed database, which must keep a wire on
+       every signal net. The ECO also mends slew and hold by Vt swaps.
+     - ``make check-wires`` (fails on F3's ECO database), E1, F4
+     - passed: F4 routes with 0 router violations, 0 of 55,831 nets open at LVS, parasitics pass; on F3 the new ECO took setup from -26.8 to +6.8 ps and hold from -6.6 to +0.3 ps with no lost wire (E1); F4 needed no ECO change
+   * - L2
+     - Routing took about 13 ps of hold off the SRAM write-data inputs
+       between global route and extraction, and five missed by 3.2 ps at
+       FF.
+     - hold
+     - The flow repairs the SRAM inputs with a hold uncertainty of 23 ps on
+       their clock pins (8 ps of the clock and 15 ps more), in the flow's
+       SDC only.
+     - sign-off hold at FF, ``make sram-hold`` on sign-off's FF extraction
+     - passed: F4 sign-off hold +4.9 ps at FF, SRAM inputs at least +12.0 ps (make sram-hold on sign-off's FF extraction)
+   * - L3
+     - Clock pins over the 60 ps slew limit (102.5 ps at TT on 15 pins in
+       F3).
+     - clocks
+     - The trim moves a group back when its new net goes over 50 ps. The
+       worst nets are the builder's, which clusters scattered registers
+       onto one leaf net; splitting them chained buffers (G4 to G6), and
+       moving their sinks to nearby leaf nets (G7) halved the pins over
+       50 ps at the estimate.
+     - sign-off clocks check, tree report (runs/cts_round4.rst)
+     - open: F4 93.4 ps at TT on 10 of 11,492 pins; G7 took the pins over 50 ps at the tree stage from 117 to 50 and is in the flow, not yet routed
+   * - L4
+     - The spread within clk was 83.2 ps at SS with the SRAMs, against
+       80 ps.
+     - clocks
+     - One budget at SS: registers within 15 ps of their median, SRAMs no
+       earlier than the latest register less 66 ps, 14 ps for routing
+       (*Sounder plan*, Clock tree).
+     - ``make clock-skew`` on sign-off's extraction
+     - passed: F4 69.6 ps at SS and 59.3 ps at FF over every clk sink with the SRAMs (59.1 and 41.6 ps without them)
+   * - L5
+     - The stage-margin check compared each stage with the WNS after the
+       ECO, so it passed global route in F3 although extraction before the
+       ECO read 44 ps less than global route.
+     - flow
+     - The check reads the extracted WNS before the ECO from the ECO
+       report and prints the ECO's gain. Margins are set from F3's losses
+       (135, 90 and 45 ps) and checked on F4.
+     - ``make stage-margins``, ``make stage-margins-bad``
+     - passed: F4 extracted +35.9 ps before the ECO; placement, tree and global route at -1.3, +1.7 and +11.9 ps against it; the bad cases fail
+   * - L6
+     - Correlation at global route: 171 of 200 endpoints and 52.3% of nets
+       in F3 against 200 and 95%.
+     - flow
+     - Fourth attempt, on the layout side: a fanout limit of 24 in
+       placement repair and the spaced rule on the trunk only. The split of
+       F3 puts the worst endpoints' error in the data part
+       (runs/correlation.rst).
+     - ``make check-rc`` on sign-off's SS extraction
+     - open: F4 192 of 200 endpoints and 53.5% of nets (runs/correlation.rst)

@@ -9,14 +9,15 @@ tech synth floorplan place cts grt route eco final``), then ``make views``
 and ``make signoff``. This note records what the block showed of the flow,
 for the next block's set-up.
 
-Two runs give the figures, and every figure names its run.
+Three runs give the figures, and every figure names its run.
 
 * F2 (runs/route.rst) is the routed run of commit c7a6b38's flow on the P3
   placement at STATIONS = 16. Sign-off on it ends SIGNOFF OPEN.
 * F3 is the closure run of commit 1fb4fa8's flow from a clean checkout at
-  STATIONS = 14. Its figures here run from synthesis to global route.
-  Detailed route, the ECO and sign-off are given from F2 until F3 has
-  them.
+  STATIONS = 14, which ended SIGNOFF FAIL.
+* F4 is the second closure run, of commit 1192577 from a clean checkout,
+  which ended SIGNOFF OPEN with the clock-pin slew as its one open check
+  (runs/route.rst).
 
 Run time and memory
 -------------------
@@ -30,11 +31,11 @@ Stage           ORFS steps                            Run  Time         Peak mem
 ==============  ====================================  ===  ===========  ===========
 synthesis       1_1 canonicalize, 1_2 yosys, 1_synth  F3   1 min 38 s   788 MB
 floorplan       2_1 to 2_4                            F3   1 min 11 s   986 MB
-placement       3_1 to 3_5                            F3   7 min 42 s   1,561 MB
-clock tree      4_1                                   F3   6 min 59 s   1,937 MB
-global route    5_1                                   F3   5 min 43 s   2,395 MB
-detailed route  5_2, 5_3 fill cells                   F2   1 h 56 min   23,609 MB
-final           6_1 fill and merge, 6_report          F2   4 min 10 s   2,620 MB
+placement       3_1 to 3_5                            F4   7 min 25 s   1,563 MB
+clock tree      4_1                                   F4   10 min 5 s   1,950 MB
+global route    5_1                                   F4   5 min 25 s   2,323 MB
+detailed route  5_2, 5_3 fill cells                   F4   1 h 42 min   22,859 MB
+final           6_1 fill and merge, 6_report          F4   4 min 19 s   2,557 MB
 ==============  ====================================  ===  ===========  ===========
 
 F3 took 23 min 14 s from synthesis to the end of global route, where the
@@ -44,8 +45,9 @@ about 7.4 of its 8 threads busy (51,336 s of processor time). In F3 global
 placement (3_3) took 3 min 37 s at about 2.1 threads and global route ran
 at about 4.6 threads, and Yosys runs on one thread. A machine of 47 GB
 cannot hold two detailed routes of this size at once, and F1's route had
-to be stopped to free its 23 GB for F2. The time of the ECO stage has not
-been recorded.
+to be stopped to free its 23 GB for F2. F4 took 2 h 16 min from synthesis
+to GDS, and its ECO stage, which had nothing to repair, took 3 min 49 s in
+its three sessions.
 
 Technology set-up
 -----------------
@@ -264,49 +266,46 @@ Stage setup margins
 
 Each of placement, clock tree and global route keeps a setup margin in
 flow/margins.txt, such that the stage's WNS at the slow corner less its
-margin never exceeds the extracted WNS. The Makefile reads the file and
-each stage repairs setup at SS to its margin.
+margin never exceeds the extracted WNS before the ECO. The Makefile reads
+the file and each stage repairs setup at SS to its margin.
 
-* Placement repairs to 100 ps in flow/post_resize.tcl
+* Placement repairs to 135 ps in flow/post_resize.tcl
   (``PLACE_SETUP_MARGIN``).
-* The tree stage repairs to 30 ps in flow/cts_repair.tcl
+* The tree stage repairs to 90 ps in flow/cts_repair.tcl
   (``CTS_SETUP_MARGIN``).
-* Global route repairs to 15 ps through ORFS's ``SETUP_SLACK_MARGIN``.
+* Global route repairs to 45 ps through ORFS's ``SETUP_SLACK_MARGIN``.
 
 ``make stage-margins`` reads the WNS of each stage from the flow's own
 metrics (3_5_place_dp.json, 4_cts_summary.rpt, 5_1_grt.json) and the
-extracted WNS from sign-off's report.json, and ``make stage-margins-bad``
-must see it fail on tests/cases/margins_bad.txt.
+extracted WNS before the ECO from 5_4_eco.rpt, and prints the ECO's gain
+and sign-off's WNS beside it. ``make stage-margins-bad`` must see it fail on
+tests/cases/margins_bad.txt and on tests/cases/eco_bad.rpt, an ECO report
+whose ECO recovered 452 ps. An earlier version compared with sign-off's
+WNS after the ECO and so passed F3's global route, which had lost 44 ps to
+the extraction.
 
-The margins were set from F2, each above the drop that F2 showed from its
-stage to the extracted -0.9 ps (85.4, 10.3 and 2.1 ps), so F2 alone could
-not test them. F3 is the first run to repair to them and the first to
-check them.
+The margins were set from F3's losses to its extraction before the ECO
+(-26.8 ps) and checked on F4.
 
-=============  ======  ===============  ===========  ==============
-Stage          Margin  F2 WNS           F3 WNS       F3 WNS less
-                                                     its margin
-=============  ======  ===============  ===========  ==============
-placement      100 ps  +84.5 ps (P3)    +103.6 ps    +3.6 ps
-clock tree     30 ps   +9.4 ps          +58.5 ps     +28.5 ps
-global route   15 ps   +1.3 ps          +17.6 ps     +2.6 ps
-extracted              -0.9 ps          not reached
-=============  ======  ===============  ===========  ==============
+=============  ======  ===========  ===========  ==============
+Stage          Margin  F3 WNS       F4 WNS       F4 WNS less
+                                                 its margin
+=============  ======  ===========  ===========  ==============
+placement      135 ps  +103.6 ps    +133.7 ps    -1.3 ps
+clock tree     90 ps   +58.5 ps     +91.7 ps     +1.7 ps
+global route   45 ps   +17.6 ps     +56.9 ps     +11.9 ps
+extracted              -26.8 ps     +35.9 ps
+=============  ======  ===========  ===========  ==============
 
-In F3 placement and the tree stage each repaired one endpoint by one Vt
-swap, and global route found no endpoint below its margin. The three
-margins hold on F3 if its extracted WNS is at least +28.5 ps. F3 fell
-40.9 ps from the tree stage to global route, more than the tree's margin,
-so the clock-tree margin holds only if extraction adds 10.9 ps to the
-global-route WNS, where F2's extraction took 2.1 ps off it. To global
-route F1's tree (the C4 settings) fell 33.1 ps, and the trees of C5 and
-C7 fell 21.4 and 20.4 ps. Note that the rule holds a stage that ends well
-above its margin to a drop no larger than that margin, and repair to the
-margin cannot help there, since it only raises slack below the margin.
-The cause of F3's drop has not been analysed.
+F4 lost 21 ps from global route to its extraction where F3 lost 44 ps, and
+its ECO found nothing to repair. Placement ended 1.3 ps short of its
+margin, which the rule allows.
 
 Hold is repaired at FF with a 10 ps margin at the tree and at global
-route. F3 ended the tree stage at +9.5 ps and global route at +10.0 ps,
+route, and the SRAM inputs with 15 ps more through a pin uncertainty of
+23 ps on the SRAM clock pins that only the flow's SDC carries (F4: +6.7 ps
+at the tree, +9.8 ps at global route, +4.9 ps at sign-off, SRAM inputs at
+least +12.0 ps). F3 ended the tree stage at +9.5 ps and global route at +10.0 ps,
 with 284 more hold cells at global route. F2 ended global route at
 +10.0 ps and extraction at +2.0 ps, so detailed route and extraction took
 8 ps of that margin.
@@ -386,35 +385,37 @@ ECO after detailed route
 
 ``make eco`` runs between the route and final stages, on the router's
 5_3_fillcell.odb, so a rerun always starts from the router's database and
-never from an earlier ECO.
+never from an earlier ECO. It runs three sessions.
 
 #. flow/eco_extract.tcl extracts the routed database in a session of its
    own, because ``extract_parasitics`` drops the router's patches from the
    database it works on.
-#. flow/eco.tcl reads that SPEF at both corners, then the functional SDC,
-   whose port delays follow the mean clock arrival.
-#. Setup is repaired by Vt swaps alone (``repair_timing -sequence
-   vt_swap``) to zero slack. The script stops with an error if repair adds
-   or removes a cell or changes a connection.
-#. The database is written to 5_4_eco.odb, extracted again and timed
-   again, and the report goes to 5_4_eco.rpt. With nothing to repair the
-   routed database is copied unchanged. The final stage takes 5_4_eco.odb
+#. flow/eco.tcl reads that SPEF at both corners and the functional SDC and
+   chooses the swaps: setup by ``repair_timing -sequence vt_swap`` to zero
+   slack, each pin over its slew limit at SS by the fastest flavour of its
+   driver, and each hold miss at FF by one cell a flavour slower on its
+   path, nearest the endpoint, whose output keeps 30 ps of setup slack
+   (``ECO_HOLD_SETUP_ROOM``). A hold swap that lowers the setup WNS below
+   zero is undone. A swap may only give a cell that the cell check accepts.
+   The swaps go to 5_4_eco_swaps.txt and the session's database is thrown
+   away, because the resizer needs the incremental global router and
+   ending it replaces the detailed wires of every net that it touched.
+#. flow/eco_apply.tcl reads the routed database again and applies the
+   list with ``swapMaster``, after checking that both masters have the
+   same size and pins. It stops when the router's DRC report is missing or
+   not empty, and when any signal net with two or more pins has no wire
+   (flow/check_wires.tcl). It then writes 5_4_eco.odb, extracts and times
+   it again, and appends to 5_4_eco.rpt. The final stage takes 5_4_eco.odb
    as 5_route.odb.
 
-The three Vt flavours of a cell share one footprint and one set of pin
-shapes, so a swap leaves the routed wires as they are. Moves that need
-routing are left to the stages before, because an incremental detailed
-route of this block did not converge (see the traps below).
-
-On F2's routed database the ECO swapped one cell::
-
-    before: setup WNS -0.855 ps and TNS -0.855 ps at SS, hold WNS 1.966 ps at FF, 61 slew and 0 capacitance violations
-    resized _52471_ NAND3x1_ASAP7_75t_R to NAND3x1_ASAP7_75t_SL
-    after, extracted again: setup WNS 15.213 ps and TNS 0.000 ps at SS, hold WNS 1.966 ps at FF, 61 slew and 0 capacitance violations
-
-It repairs neither hold nor slew, so F2's 61 slew violations stayed. F2's
-sign-off ran before the ECO existed, and sign-off has not been run on the
-ECO's database.
+On F3's routed database (E1, runs/cts_round4.rst) the ECO swapped ten
+cells and took setup from -26.8 to +6.8 ps, hold at FF from -6.6 to
++0.3 ps and the slew misses from 17 to 0, with no net left without a wire.
+F3's own ECO, which ended the incremental router in the same database, had
+left five nets without wires, and ``make check-wires`` fails on that
+database. Moves that need routing are left to the stages before, because
+an incremental detailed route of this block did not converge (see the
+traps below).
 
 Traps and fixes
 ---------------
@@ -499,6 +500,19 @@ flow/ the reason at each fix.
   every arc, and with several corners loaded it gave the fast view the slow
   clock-to-output. The views are written from constraints/views.sdc, which
   skips ``set_driving_cell``, one corner a session.
+* Ending the incremental global router after a Vt swap replaced the
+  detailed wires of the swapped cells' nets by guides, and nothing routed
+  them again (F3: five open nets at routing, LVS and parasitics). The ECO
+  now chooses its swaps in a session that is thrown away and applies them
+  to a fresh copy of the routed database.
+* A path object from ``find_timing_paths`` does not survive a cell swap:
+  the ECO's first hold pass crashed on one (SIGSEGV) and, before that,
+  printed a setup WNS of -996 ps. Paths are now read by name before any
+  swap.
+* A pin's clock uncertainty replaces the clock's instead of adding to it,
+  so the flow's SRAM hold uncertainty is the clock's 8 ps plus 15 ps.
+* ``get_property slack_max`` on a clock-tree pin crashed OpenROAD; the ECO
+  reads it on data outputs only.
 * Tcl's stdout is a pipe under ORFS, so the lines that our hooks print
   reached the log only when the buffer filled, and a stage that hung
   showed an old log. flow/cts.tcl sets line buffering.
@@ -506,11 +520,11 @@ flow/ the reason at each fix.
 Not shown yet
 -------------
 
-* Routed and extracted figures of the current flow, which come with F3's
-  sign-off: the stage margins, the correlation with the committed fit, the
-  clock spread, the scan-enable slew and the ECO on F3.
+* A routed run with the sink moves of flow/cts_sinks.tcl (G7) and with the
+  per-layer RC refitted on F3.
 * The plan's clock trunk to a centre root. The stock tree with our trim
   stands in its place.
 * An ECO that needs more than Vt swaps. The flow has no way to add or
-  resize cells after detailed route.
+  resize cells after detailed route, so hold misses that no slower flavour
+  can cover go back to the tree and global-route stages.
 * Timing views from a run whose output drivers sit at their pins.

@@ -9,13 +9,16 @@ ports, records and reset behaviour are specified in *Sounder interface*,
 and the design and its budgets in *Sounder plan*.
 
 The block is not signed off, and the open items stand in signoff/pending.
-Two runs give the figures in this note, and each figure names its run.
+Three runs give the figures in this note, and each figure names its run.
 
-* F3 is the closure run of the current flow (commit 1fb4fa8) at
-  STATIONS = 14. Its clock-tree and global-route figures are given here.
+* F4 is the second closure run (commit 1192577) at STATIONS = 14, which
+  ended SIGNOFF OPEN with the clock-pin slew open. It gives the clock,
+  hold, power and drop figures.
+* F3 is the first closure run (commit 1fb4fa8), whose views passed
+  check-views.
 * F2 (runs/route.rst) is the routed run of the earlier flow at
-  STATIONS = 16, with the older clock tree. It gives the sign-off, IR-drop,
-  port and pin figures until F3's sign-off replaces them.
+  STATIONS = 16, with the older clock tree. Some port and pin figures below
+  are still F2's, as marked.
 
 Pins
 ----
@@ -68,23 +71,19 @@ early and late arrival.
 =======  ======  ========  ========  ========  =========================================
 Clock    Corner  Earliest  Mean      Latest    Run and source
 =======  ======  ========  ========  ========  =========================================
-clk      SS      375.3 ps  419 ps    446.3 ps  F3, tree stage (4_cts_summary.rpt)
-clk      FF      232.0 ps  267 ps    290.0 ps  F3, tree stage (4_cts_summary.rpt)
-clk      SS      456.2 ps  510.8 ps  545.4 ps  F2, sign-off and ``make clock-skew``
-clk      TT      not read  382.4 ps  not read  F2, sign-off
-clk      FF      258.9 ps  310.1 ps  336.2 ps  F2, sign-off and ``make clock-skew``
-clk_mac  SS      171.4 ps  177.0 ps  197.4 ps  F2, sign-off and ``make clock-skew``
-clk_mac  TT      not read  138.7 ps  not read  F2, sign-off
-clk_mac  FF      112.0 ps  116.8 ps  133.6 ps  F2, sign-off and ``make clock-skew``
+clk      SS      376.7 ps  415.5 ps  446.3 ps  F4, sign-off's extraction, ``make clock-skew``
+clk      TT      not read  320.4 ps  not read  F4, sign-off
+clk      FF      234.5 ps  268.8 ps  293.9 ps  F4, sign-off's extraction, ``make clock-skew``
+clk_mac  SS      176.9 ps  179.5 ps  186.5 ps  F4, sign-off's extraction, ``make clock-skew``
+clk_mac  TT      not read  139.8 ps  not read  F4, sign-off
+clk_mac  FF      116.6 ps  118.7 ps  123.8 ps  F4, sign-off's extraction, ``make clock-skew``
 =======  ======  ========  ========  ========  =========================================
 
-F3's tree has SLVT buffers and an ICGx3 on each SRAM clock, and its figures
-are taken at the placement estimate after the tree stage. At that stage
-F2's tree read a mean of 543 ps at SS (run C8), 124 ps more than F3's,
-and it came out 32 ps lower after routing. F3's tree-stage figures are
-therefore not the ones to balance the chip against. clk_mac and the TT
-corner have not been read on F3. F3's sign-off will give the routed
-figures for every row.
+F4's tree has SLVT buffers and an ICGx3 on each SRAM clock. The clk rows
+count every register and SRAM clock pin (11,451 sinks, 16 of them SRAMs),
+and the spread within clk is 69.6 ps at SS and 59.3 ps at FF. The routed
+figures are the ones to balance the chip against; F4's tree stage read a
+mean of 428 ps at SS at the placement estimate, 12 ps more than routed.
 
 The port budgets in constraints/func.sdc count from the mean clock arrival
 at the block's registers. At each corner the SDC refers every port delay to
@@ -122,7 +121,9 @@ Hold margin for flat timing
 Hold in the block is closed at FF with 8 ps of hold uncertainty, 5% early
 and late derates and clock reconvergence pessimism removed. The flow
 repairs hold with 10 ps more than that at the tree stage and at global
-route, and F3 ended them at +9.5 and +10.0 ps. Detailed route and
+route (15 ps more again at the SRAM inputs), and F4 ended them at +6.7 and
++9.8 ps. F4's sign-off read +4.9 ps at FF, and the SRAM inputs kept at
+least +12.0 ps. Detailed route and
 extraction eat into this. In F2 sign-off gave a worst hold slack of
 +2.0 ps, which ``make sram-hold`` places at an SRAM data input
 (``chain[2].u_ram_p1_h1``, ``wd_in[25]``, an estimate because the SRAM has
@@ -173,8 +174,9 @@ difference lies in the power basis and not in the grid. Note that a chip
 whose real activity is nearer the flow's default than the workload would
 see the block above its 2% share.
 
-F2 had 16 station contexts and LVT tree buffers. Both the power and the
-drop of the current block come with F3's sign-off.
+F2 had 16 station contexts and LVT tree buffers. F4's sign-off gives
+57.7 mW on the workload (38.2 mW in the SRAMs) and a worst static drop of
+1.65% (11.5 mV on VSS, 1.40% on VDD).
 
 Resets
 ------
@@ -294,8 +296,8 @@ reset synchronizers' own flops are in the chains and shift scan data.
 In F2 the scan enables of the squaring array's clock gate clones had a
 slew of 1.03 ns against 0.32 ns (signoff/pending), and the shift-mode
 slacks above were read with it in place. The tree stage now builds the
-scan_en tree again over every SE pin, clones included, and F3's sign-off
-will give the slew that results.
+scan_en tree again over every SE pin, clones included, and F4's sign-off
+found no pin over its slew limit at SS (worst 291 ps against 320 ps).
 
 What was not checked:
 
@@ -364,9 +366,10 @@ check-views failed on the output arcs of ``scan_out[0]``, ``[1]``, ``[4]``
 and ``[7]``, which the model put 6.9 to 16.6 ps early. The model leaves
 out the wire from each output's driver to its pin, and in F2 those
 drivers sat far from their pins. F3 is the first run with the drivers
-placed at their pins (flow/port_buffers.tcl). Until its views pass
-check-views, the chip should time the block flat from its netlist and
-SPEF with the committed SDC.
+placed at their pins (flow/port_buffers.tcl), and check-views passed on
+F3 and on F4 at SS and FF within 5 ps (F4: worst -1.19 ps on the output
+arc of ``scan_out[2]`` at FF). The views in views/ are not yet rebuilt
+from a signed-off run.
 
 Pin table
 ---------

@@ -51,18 +51,40 @@ C7     1fb4fa8         own CTS    +38.3      0           +9.0 ps   0 at global  
 F3     1fb4fa8         sign-off   +20.5      0           -3.2 ps   0 at global     0      9,100
        (clean          (FAIL)     (ext.,     (ext.)      (ext.)    route
        checkout)                  after ECO)
+E1     8b045bb on      ECO only   +6.8       0           +0.3 ps   not run         not    not read
+       F3's routed                (flow ext.)            (flow              run
+       database                                          ext.)
+G1,    working tree    own CTS    +91.2      0           +10.0 ps  0 at global     not    58,221 cells (G1)
+G2     before          stage,     (+56.9,                (global   route           run
+       1192577         global     +47.6 GRT)             route)
+                       route
+G3     as G1, from     own CTS    +95.4      0           +7.8 ps   not read        not    58,172 cells
+       global          stage,     (+49.5                                           run
+       placement       global     GRT)
+                       route
+G4 to  working tree    own CTS    +89.6 to   0           not read  not read        not    not read
+G6     (leaf           stage      +90.9                                            run
+       splitting)
+G7     working tree    own CTS    +95.3      0           +10.0 ps  0 at global     not    58,808 cells
+       before          stage,     (+64.8                 (global   route           run
+       7a8d05c         global     GRT)                   route)
+                       route
+F4     1192577         sign-off   +50.2      0           +4.9 ps   0 at global     0      9,203 (55,152 cells)
+       (clean          (OPEN)     (ext.)     (ext.)      (ext.)    route
+       checkout)
 =====  ==============  =========  =========  ==========  ========  ==============  =====  =========================
 
 Records: placement.rst (P1 to P3), cts_stock.rst (C0), cts_trunk.rst (C1 to
 C3; C1 and C3 stopped on the hold buffer limit and are in the record
 only), cts_round2.rst (C4 to C8; C5 to C7 are in the record only),
-route.rst (F1, F2, F3), stations.rst (C1, S14), cts_round3.rst (T1, T2, C5,
-C7), correlation.rst (attempts on F2's extraction).
+route.rst (F1 to F4), stations.rst (C1, S14), cts_round3.rst (T1, T2, C5,
+C7), correlation.rst (attempts on F2's extraction and the split of F3),
+cts_round4.rst (E1, G1 to G7, P4).
 
-The layout pictures placed.png (P3) and routed.png (F2, fill cells left
+The layout pictures placed.png and routed.png (both F4, fill cells left
 out) are drawn from the databases by scripts/layout_boxes.tcl and
 scripts/layout_picture.py (cells coloured by unit, where the flattened
 netlist keeps the unit in the name; SRAMs black, taps light grey, unnamed
 cells mid grey). routed_wires.png is the final report's routing image of
-F2, written by OpenROAD in the flow's final step and reduced to 1,600
+F4, written by OpenROAD in the flow's final step and reduced to 1,600
 pixels and 64 colours with ImageMagick.

@@ -222,3 +222,89 @@ FF with the output drivers at their pins; check_floorplan on the routed
 database puts the centre column at 63.5% (north bands 48.6 to 58.9%).
 Power 57.7 mW on the workload (38.2 mW in the SRAMs), static drop 1.24%
 (8.7 mV), utilisation_pct 74.8%, 9,100 um2 of cells.
+
+F4: the second closure run
+--------------------------
+
+F4 is ``make signoff SIGNOFF_ARGS=--record`` from an empty build folder on
+a clean checkout of commit 1192577, with the second round's changes
+(runs/cts_round4.rst): the ECO that swaps on a fresh routed database, the
+trim's slew guard, 23 ps of hold uncertainty on the SRAM clock pins in the
+flow's SDC, the SRAM floor at the latest register less 66 ps, the spaced
+rule on the trunk only, a fanout limit of 24 in placement repair, and the
+margins 135, 90 and 45 ps set from F3. Before its sign-off step the
+checkout was fast-forwarded to commit c72ed8f, which removes the five
+pending rows that the new ECO and hold repair were expected to clear and
+changes no stage that had not yet run. The flow took 2 h 16 min from
+synthesis to GDS and sign-off with our own checks about 45 min more.
+
+It ends SIGNOFF OPEN, with clocks the only open check::
+
+    OPEN  clocks       14 of 16 items passed, 608 s
+    SIGNOFF OPEN sounder (not signed off): 27 passed; open: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    clocks slew/func/TT fail 93.412 ps (at most 60), chain[1].u_group_sum.sum_i[0]$_DFFE_PP_/CLK; 10 of 11492 pins over
+
+===========================  ==================  ==================  ==================
+Figure                       F3                  F4                  Source
+===========================  ==================  ==================  ==================
+Placement WNS                +103.6 ps           +133.7 ps           3_5_place_dp.json
+Tree WNS, hold               +58.5, +9.5 ps      +91.7, +6.7 ps      4_cts_summary.rpt
+Hold cells at the tree       1,104               1,841               4_cts_summary.rpt
+Global-route WNS, hold       +17.6, +10.0 ps     +56.9, +9.8 ps      5_1_grt.json
+Overflow                     0                   0                   5_1_grt.log
+Router violations            0 (1 h 48 min)      0 (1 h 42 min,      5_route_drc.rpt
+                                                 22.9 GB)
+Extracted WNS before the     -26.8 ps            +35.9 ps            5_4_eco.rpt
+ECO, hold at FF              -6.6 ps             +4.6 ps
+ECO                          2 swaps, 5 nets     nothing to repair   5_4_eco.rpt
+                             lost their wires
+Setup at SS (sign-off)       +20.5 ps            +50.2 ps            report.json
+Hold at FF (sign-off)        -3.2 ps, 5 SRAM     +4.9 ps             report.json
+                             inputs
+Max slew at SS               8 pins over         0 over (worst       report.json
+                                                 291 ps of 320)
+Clock-pin slew at TT         102.5 ps, 15 pins   93.4 ps, 10 pins    report.json
+clk spread at SS, FF         83.2, 60.8 ps       69.6, 59.3 ps       make clock-skew
+SRAM hold at FF              -6.6 ps (own SPEF)  +12.0 ps            make sram-hold
+Correlation at global route  171 of 200, 52.3%   192 of 200, 53.5%   make check-rc
+Placed cells (sign-off)      54,087              55,152              report.json
+Cell area, utilisation_pct   9,100 um2, 74.8%    9,203 um2, 75.1%    report.json
+Power, IR drop               57.7 mW, 1.24%      57.7 mW, 1.65%      report.json
+===========================  ==================  ==================  ==================
+
+The extraction before the ECO read 21 ps less than global route, where F3
+lost 44 ps, and the ECO found nothing to repair. Every stage kept its
+margin against that extraction::
+
+    stage_margins: extracted WNS before the ECO 35.9 ps, ECO gain +0.0 ps (5_4_eco.rpt)
+    stage_margins: placement       133.7      135.0          -1.3
+    stage_margins: clock_tree       91.7       90.0           1.7
+    stage_margins: global_route     56.9       45.0          11.9
+    stage_margins: PASS
+
+Placement ended 1.3 ps short of its margin, and the check compares a
+stage's WNS less its margin with the extraction, so that passes. The worst
+setup path at SS runs from ``chain[3].u_despreader.group_symbol_stage[3][1]``
+to ``chain[3].u_despreader.write_data[1][78]`` (+50.2 ps), and the worst
+hold path at FF from ``u_sweep.window_flush`` to ``u_sweep.upd_valid``
+(+4.9 ps). The SRAM inputs kept at least 12.0 ps of hold at FF on
+sign-off's extraction::
+
+    sram_hold: worst 12.0 ps at chain[1].u_ram_p1_h0.u_mem/wd_in[37]
+    clock_skew: clk slow spread 69.6 ps, earliest chain[2].u_ram_p0_h1.u_mem/clk, latest chain[1].u_group_sum.sum_i[0]$_DFFE_PP_/CLK
+    clock_skew: clk fast spread 59.3 ps, earliest chain[2].u_ram_p0_h1.u_mem/clk, latest chain[1].u_group_sum.sum_i[0]$_DFFE_PP_/CLK
+
+Insertion delay over every clk sink with the SRAMs, from sign-off's
+extraction (make clock-skew): 376.7, 415.5 and 446.3 ps (min, mean, max)
+at SS and 234.5, 268.8 and 293.9 ps at FF. Sign-off's mean clock arrival
+at TT is 320.4 ps.
+
+The clock-pin slew is the one open miss. Its worst pins sit on the
+builder's long leaf nets (``chain[1].u_group_sum.sum_i[0]`` on
+``clknet_leaf_77_clk_regs``, 25 registers over 102 um at the tree stage).
+The sink move of G7, which came after F4 had started, takes the pins over
+50 ps at the tree stage from 117 to 50 on F4's placement and is in the
+flow for the next run. Correlation stays open: 192 of the 200 worst
+endpoints within 25 ps (the best so far) and 53.5% of the nets over 20 um
+within 10% of their extracted capacitance, measured with the per-layer RC
+fitted on F2.

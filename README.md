@@ -13,39 +13,43 @@ strip between the receive FFT (north) and the MAC's trigger scheduler
 
 ![Routed layout, cells coloured by unit](runs/routed.png)
 
-The design is not signed off. The closure run F3, started from an empty
-build folder on a clean checkout of commit 1fb4fa8, routes to GDS with no
-routing violations and ends SIGNOFF FAIL: the ECO left five nets open (the
-nets of the two cells it swapped), five SRAM inputs miss hold by 3.2 ps at
-FF and 15 clock pins are over the 60 ps slew limit. Setup is met (+20.5 ps
-at SS after the ECO). Every miss is listed in signoff/pending
-(runs/route.rst).
+The design is not signed off. The closure run F4, started from an empty
+build folder on a clean checkout of commit 1192577, routes to GDS with no
+routing violations, meets setup (+50.2 ps at SS) and hold (+4.9 ps at FF)
+in both modes at SS, TT and FF, and ends SIGNOFF OPEN: every sign-off
+check passes except the clock-pin slew, 93.4 ps at TT on 10 of 11,492
+clock pins against 60 ps. Our own checks pass except correlation at
+global route. Both misses are listed in signoff/pending (runs/route.rst).
 
 ## Targets and results
 
-F3 is the closure run: `make signoff SIGNOFF_ARGS=--record` from an empty
-build folder on a clean checkout of commit 1fb4fa8, which runs every stage
-from synthesis to GDS, the ECO, sign-off and our own checks
-(runs/route.rst). runs/signoff.csv holds its sign-off figures. Later
-commits add records and notes and change no stage.
+F4 is the closure run: `make signoff SIGNOFF_ARGS=--record` from an empty
+build folder on a clean checkout of commit 1192577, which runs every stage
+from synthesis to GDS, the ECO, sign-off and our own checks. Before its
+sign-off step the checkout was fast-forwarded to commit c72ed8f, which only
+removes pending rows (runs/route.rst). runs/signoff.csv holds its sign-off
+figures. Later commits add the sink moves of the tree stage (G7) and the
+per-layer RC refitted on F3, which no routed run has used yet, and records
+and notes.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| clk | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup +20.5 ps after the ECO (-26.8 ps before it), hold -3.2 ps at FF at 5 SRAM inputs (open) | F3 sign-off |
-| clk_mac | 400 MHz, asynchronous | met | F3 sign-off |
-| HE-LTF symbol | 2,048 tones in 2,048 cycles | 2,048 cycles | F3 sign-off |
-| Latency, last tone to last record | at most 2,200 clk cycles | 2,132 cycles | F3 sign-off |
-| Placed standard cells | about 50,000 | 50,119 placed at STATIONS = 14 (S14); 54,087 in sign-off's count of F3 | runs/stations.rst, F3 |
-| Die area | 29,413 um2 at most | 29,413 um2 | F3 sign-off |
-| SLVT share | at most 28% of instances | 12.1% placed | F3 check_cells |
-| Clock skew within clk | 80 ps | 83.2 ps at SS, 60.8 ps at FF, SRAMs included (open) | make clock-skew on F3 |
-| Clock-pin slew | 60 ps | 102.5 ps at TT on 15 pins (open) | F3 sign-off |
-| SRAM hold at FF | met | worst -6.6 ps (open); SRAM offset 20 ps, planned 25 | make sram-hold on F3 |
-| Power and IR drop | 2% static drop | 57.7 mW on the workload (38.2 mW in the SRAMs), 1.24% (8.7 mV) | F3 sign-off |
-| Routing, DRC, LVS | clean | 0 router violations, DRC passed; 5 open nets from the ECO (open) | F3 sign-off |
-| Mutants, coverage | 26 of 30, 14 of 20 in control; 90% | passed; 100% of lines and branches | F3 sign-off |
-| Correlation at global route | 200 worst endpoints within 25 ps, 95% of nets within 10% | 171 of 200, 52.3% (open) | make check-rc on F3 |
-| Stage margins | never above extracted WNS | placement and global route met, clock tree 8.0 ps over (open) | make stage-margins on F3 |
+| clk | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup +50.2 ps at SS, hold +4.9 ps at FF (the ECO had nothing to repair) | F4 sign-off |
+| clk_mac | 400 MHz, asynchronous | met | F4 sign-off |
+| HE-LTF symbol | 2,048 tones in 2,048 cycles | 2,048 cycles | F4 sign-off |
+| Latency, last tone to last record | at most 2,200 clk cycles | 2,132 cycles | F4 sign-off |
+| Placed standard cells | about 50,000 | 50,119 placed at STATIONS = 14 (S14); 55,152 in sign-off's count of F4 | runs/stations.rst, F4 |
+| Die area | 29,413 um2 at most | 29,413 um2 | F4 sign-off |
+| SLVT share | at most 28% of instances | 14.6% of 59,073 standard cells routed | check_cells on F4 |
+| Clock skew within clk | 80 ps | 69.6 ps at SS, 59.3 ps at FF, SRAMs included | make clock-skew on F4 |
+| Clock-pin slew | 60 ps | 93.4 ps at TT on 10 pins (open) | F4 sign-off |
+| SRAM hold at FF | met | worst +12.0 ps on sign-off's FF extraction | make sram-hold on F4 |
+| Power and IR drop | 2% static drop | 57.7 mW on the workload (38.2 mW in the SRAMs), 1.65% (11.5 mV, VSS) | F4 sign-off |
+| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS passed, no net without a wire | F4 sign-off, make check-wires |
+| Mutants, coverage | 26 of 30, 14 of 20 in control; 90% | passed; 100% of lines and branches | F4 sign-off |
+| Correlation at global route | 200 worst endpoints within 25 ps, 95% of nets within 10% | 192 of 200, 53.5% (open) | make check-rc on F4 |
+| Stage margins | never above the extracted WNS before the ECO | met: -1.3, +1.7 and +11.9 ps against +35.9 ps | make stage-margins on F4 |
+| Hand-off views | within 5 ps of flat timing | passed at SS and FF | make check-views on F4 |
 
 ## Frozen outline and station count
 
@@ -60,7 +64,7 @@ run passed again at 14.
 | Die | 409.536 x 71.82 um, 29,413 um2 |
 | Core | 405.216 x 67.5 um, 27,352 um2 |
 | Utilization as defined (scan-netlist cells over free rows) | 51.1% at the floorplan (S14), 52.6% placed |
-| utilisation_pct (sign-off, macros counted) | 71.5% at the floorplan (S14), 74.8% routed (F3) |
+| utilisation_pct (sign-off, macros counted) | 71.5% at the floorplan (S14), 75.1% routed (F4) |
 
 ## Status
 
@@ -69,27 +73,33 @@ Closed:
 * Specification, plan, design review, integration and flow notes (doc/).
 * Reference model, generated cases, RTL at STATIONS = 14 and the bench with
   coverage and mutants in CI.
-* The flow from synthesis to GDS with stage margins, the fitted per-layer
-  RC, the clock-tree trim, the scan_en tree, hold repair with HB cells, the
-  ECO stage (Vt swaps), `make views` and `make check-views` (passed on F3).
+* The flow from synthesis to GDS with stage margins set from F3 and met on
+  F4, the fitted per-layer RC, the clock-tree trim with its slew guard, the
+  scan_en tree, hold repair with HB cells and extra hold at the SRAM
+  inputs, and the ECO stage (Vt swaps for setup, slew and hold, applied to
+  a fresh routed database and checked for lost wires).
+* Sign-off in F4: setup, hold, electrical limits, routing, LVS,
+  parasitics, DRC, IR drop, clock spread and port skew all pass.
 * F3 repeats bit for bit through global route from a clean checkout.
 
 Open (each in signoff/pending):
 
-* ECO: the swapped cells' nets lose their wires (5 opens, routing, lvs,
-  parasitics).
-* Hold at FF on SRAM write-data inputs (-3.2 ps at sign-off).
-* Clock-pin slew (102.5 ps at TT on 15 pins) and clock spread (83.2 ps at
-  SS).
-* Electrical slew on 8 repair-buffer pins (7.5 ps over).
-* Stage margin of the clock tree, correlation at global route.
+* Clock-pin slew (93.4 ps at TT on 10 pins) on leaf nets that the tree
+  builder spreads over scattered registers. Three attempts: the trim's
+  slew guard (F4), leaf splitting (G4 to G6, off) and moving the sinks to
+  nearby leaf nets (G7, in the flow, not yet routed). The next closure run
+  needs to route G7's tree.
+* Correlation at global route (192 of 200 and 53.5% in F4). Four attempts
+  are recorded in runs/correlation.rst; the per-layer estimate cannot
+  follow the density-dependent capacitance of the routed block.
 
 ## Release
 
-Release 1.0 is not made. The views in views/ are not yet rebuilt from a
-signed-off run, signoff/sounder.toml has no `[[rebuilt]]` entry yet, and
-`signoff run --release` has not been run. The command that rebuilds any
-commit from a clean checkout is `make signoff SIGNOFF_ARGS=--record`.
+Release 1.0 is not made, because no run has ended SIGNOFF PASS. The views
+in views/ are not rebuilt from a signed-off run, signoff/sounder.toml has
+no `[[rebuilt]]` entry, and `signoff run --release` has not been run. The
+command that rebuilds any commit from a clean checkout is `make signoff
+SIGNOFF_ARGS=--record`.
 
 ## Use
 
@@ -112,8 +122,8 @@ placed netlist, and ends on one count line.
 Stages: `make tech synth floorplan place cts grt route eco final` (each
 stage reruns only when the content of its inputs changes). `make signoff`
 builds the hand-off views and runs the whole sign-off and our own checks on
-the final layout (about 2 h 15 min to GDS on 8 threads, most of it in
-detailed routing, and about 30 min of sign-off and checks). Other targets:
+the final layout (about 2 h 16 min to GDS on 8 threads in F4, most of it in
+detailed routing, and about 45 min of sign-off and checks). Other targets:
 `make views` and `make update-views` (hand-off views, copied into views/ by
 the second), `make check-views`, `make rc-fit` (regenerates
 flow/layer_rc.tcl from an extraction of the routed database), `make
