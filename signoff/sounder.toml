@@ -15,6 +15,16 @@ gds = "build/$run/results/asap7/sounder/base/6_final.gds"
 [[macro]]
 name = "fakeram_256x64"
 
+# HAND-OFF VIEWS
+# views/ is copied from build/views by make update-views (scripts/views.mk).
+[[rebuilt]]
+committed = "views/sounder.lef"
+built = "build/views/sounder.lef"
+
+[[rebuilt]]
+committed = "views/sounder_*.lib"
+built = "build/views/sounder_*.lib"
+
 # MODES
 [[mode]]
 name = "func"
