@@ -308,3 +308,19 @@ flow for the next run. Correlation stays open: 192 of the 200 worst
 endpoints within 25 ps (the best so far) and 53.5% of the nets over 20 um
 within 10% of their extracted capacitance, measured with the per-layer RC
 fitted on F2.
+
+Release run on F4
+~~~~~~~~~~~~~~~~~
+
+With the views of F4 committed and two ``[[rebuilt]]`` entries added
+(commit e7aba5a), ``signoff run signoff/sounder.toml --release`` ran on
+F4's build folder. The release bars allow nothing open, so the clock-pin
+slew fails it, and every other check passes, the committed views against
+the rebuilt ones and the figures against runs/signoff.csv among them::
+
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    FAIL  clocks       14 of 16 items passed, 355 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL sounder (not signed off): 29 passed; failed: clocks; not applicable: frozen, antenna, levels, faults
+
+No second clean rebuild was run.

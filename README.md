@@ -95,11 +95,15 @@ Open (each in signoff/pending):
 
 ## Release
 
-Release 1.0 is not made, because no run has ended SIGNOFF PASS. The views
-in views/ are not rebuilt from a signed-off run, signoff/sounder.toml has
-no `[[rebuilt]]` entry, and `signoff run --release` has not been run. The
-command that rebuilds any commit from a clean checkout is `make signoff
-SIGNOFF_ARGS=--record`.
+Release 1.0 is not made, because no run has ended SIGNOFF PASS. views/
+holds the LEF and the Liberty at SS, TT and FF from F4, and
+signoff/sounder.toml compares them with a rebuild (`[[rebuilt]]`).
+`signoff run signoff/sounder.toml --release` on F4's build at commit
+e7aba5a ends SIGNOFF FAIL on the clock-pin slew alone: 29 checks pass,
+the rebuilt views and the record of runs/signoff.csv among them
+(runs/route.rst). No release commit is named and no second clean rebuild
+has been run. The command that rebuilds any commit from a clean checkout
+is `make signoff SIGNOFF_ARGS=--record`.
 
 ## Use
 
