@@ -234,8 +234,8 @@ flow's SDC, the SRAM floor at the latest register less 66 ps, the spaced
 rule on the trunk only, a fanout limit of 24 in placement repair, and the
 margins 135, 90 and 45 ps set from F3. Before its sign-off step the
 checkout was fast-forwarded to commit c72ed8f, which removes the five
-pending rows that the new ECO and hold repair were expected to clear and
-changes no stage that had not yet run. The flow took 2 h 16 min from
+pending rows that the new ECO and hold repair were expected to clear, adds
+the record of the trials, and changes no stage that was still to run. The flow took 2 h 16 min from
 synthesis to GDS and sign-off with our own checks about 45 min more.
 
 It ends SIGNOFF OPEN, with clocks the only open check::

@@ -26,11 +26,12 @@ global route. Both misses are listed in signoff/pending (runs/route.rst).
 F4 is the closure run: `make signoff SIGNOFF_ARGS=--record` from an empty
 build folder on a clean checkout of commit 1192577, which runs every stage
 from synthesis to GDS, the ECO, sign-off and our own checks. Before its
-sign-off step the checkout was fast-forwarded to commit c72ed8f, which only
-removes pending rows (runs/route.rst). runs/signoff.csv holds its sign-off
-figures. Later commits add the sink moves of the tree stage (G7) and the
-per-layer RC refitted on F3, which no routed run has used yet, and records
-and notes.
+sign-off step the checkout was fast-forwarded to commit c72ed8f, which
+removes pending rows and adds records and changes no stage that was still
+to run (runs/route.rst). runs/signoff.csv holds its sign-off figures.
+Later commits add the sink moves of the tree stage (G7) and the per-layer
+RC refitted on F3, which no routed run has used yet, the views of F4, and
+records and notes.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
