@@ -16,9 +16,13 @@ margin = $(shell awk '$$1 == "$(1)" { print $$2 }' flow/margins.txt)
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 DONT_USE  := $(shell cat flow/cells/dont_use.txt)
 
+# Runs repeat exactly at a fixed thread count. Trials beside a closure run
+# take THREADS=4.
+THREADS ?= 8
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(RUN_DIR) \
-	SOUNDER_ROOT=$(CURDIR) PLATFORM_DIR=$(CURDIR)/$(TECH_DIR) NUM_CORES=8 \
+	SOUNDER_ROOT=$(CURDIR) PLATFORM_DIR=$(CURDIR)/$(TECH_DIR) NUM_CORES=$(THREADS) \
 	RTL_FILES="$(RTL_FILES)" DONT_USE_CELLS="$(DONT_USE)" \
 	PLACE_SETUP_MARGIN=$(call margin,placement) CTS_SETUP_MARGIN=$(call margin,clock_tree)
 
