@@ -5,7 +5,8 @@ The plan was reviewed before design work by working concrete cases through
 it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. Findings R1 to R12 come from that review and S1 to S4 from a second
-reading of the fixed plan. L1 to L6 come from reading the closure run F3. The SRAM access schedule, the 16-bit accumulator
+reading of the fixed plan. L1 to L6 come from reading the closure run F3, and L7 from the synthesis log
+of F5. The SRAM access schedule, the 16-bit accumulator
 range, the 2,048-cycle sweep, the port budgets and the latency were
 recomputed and found sound. The fixes are in *Sounder plan* and
 *Sounder interface*.
@@ -243,3 +244,23 @@ recomputed and found sound. The fixes are in *Sounder plan* and
        (runs/correlation.rst).
      - ``make check-rc`` on sign-off's SS extraction
      - open: F4 192 of 200 endpoints and 53.5% of nets (runs/correlation.rst)
+   * - L7
+     - The first synthesis check reports 32 lines of "multiple conflicting
+       drivers" on ``q [0]`` to ``q [31]`` of the station table (F5). The
+       integer ``q`` is the loop index of both accumulate blocks, which
+       run on ``add_clk``. Yosys keeps the last loop value of each block
+       as a 32-bit register with D = 4, so two ``$dff`` cells drive ``q``.
+       Neither has a load, and OPT_CLEAN removes both before mapping.
+     - lint
+     - The second block now has its own loop index ``r``, and nothing else
+       in the RTL changed. Two processes writing one variable leave the
+       result to the order in which a simulator runs them, and Yosys's
+       check reports the variable as having two drivers.
+     - ``signoff run --only lock,design,bench,coverage,mutants``,
+       ``make xcheck``, Yosys run of the station table alone to PROC and
+       CHECK, ``make synth``
+     - passed: bench 15 of 15, coverage 767 of 767 lines and 295 of 295
+       branches, mutants 30 of 30 and control mutants 19 of 20, XCHECK
+       PASS over 4,783 clk_mac cycles, 0 problems at the first CHECK.
+       ``make synth`` gives 49,962 cells against 49,955 before the change,
+       with the same 11,492 flip-flops and 115 clock gates

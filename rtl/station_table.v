@@ -175,6 +175,7 @@ module station_table #(
   reg [26:0] write_noise;
   reg [9:0]  write_groups;
   integer q;
+  integer r;
 
   always @(posedge add_clk) begin
     for (q = 0; q < 4; q = q + 1)
@@ -184,11 +185,11 @@ module station_table #(
   end
 
   always @(posedge add_clk) begin
-    for (q = 0; q < 4; q = q + 1) begin
+    for (r = 0; r < 4; r = r + 1) begin
       if (clear_3)
-        write_power[q] <= 42'd0;
+        write_power[r] <= 42'd0;
       else
-        write_power[q] <= {read_data[69+42*q +: 21] + update_power[q][41:21] + {20'd0, power_low[q][21]}, power_low[q][20:0]};
+        write_power[r] <= {read_data[69+42*r +: 21] + update_power[r][41:21] + {20'd0, power_low[r][21]}, power_low[r][20:0]};
     end
     if (clear_3) begin
       write_noise <= 27'd0;
