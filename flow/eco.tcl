@@ -85,7 +85,8 @@ foreach line [split $slew_text "\n"] {
 set slower {SL L L R}
 proc slow_down {pin endpoint slack} {
   global slower report
-  set inst [get_cells -of_objects $pin]
+  set inst [get_cells -quiet -of_objects $pin]
+  if {[llength $inst] != 1} { return 0 }
   set master [get_property $inst ref_name]
   if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> base flavour] || $flavour eq "R"} { return 0 }
   set slow_master $base[dict get $slower $flavour]
@@ -111,10 +112,12 @@ for {set pass 1} {$pass <= 5} {incr pass} {
   foreach end [find_timing_paths -path_delay min -scenes fast -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
     set outputs {}
     set pins [[$end path] pins]
+    # A path from an input port ends on the port, which has no cell.
     for {set index 1} {$index < [llength $pins]} {incr index} {
       set pin [lindex $pins $index]
+      if {[get_property $pin is_port]} break
       if {[get_property $pin direction] eq "output"} { lappend outputs [get_full_name $pin] }
-      if {[string match {*/CLK} [get_full_name [lindex $pins [expr {$index + 1}]]]]} break
+      if {$index + 1 < [llength $pins] && [string match {*/CLK} [get_full_name [lindex $pins [expr {$index + 1}]]]]} break
     }
     lappend paths [list [get_full_name [$end pin]] [expr {[$end slack] * 1e12}] $outputs]
   }
