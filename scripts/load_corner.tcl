@@ -1,10 +1,11 @@
 # LIBRARIES
 set corner $::env(CORNER)
-if {![dict exists {slow SS fast FF} $corner]} {
-  puts "$script_name: FAIL corner '$corner' is neither slow nor fast"
+set processes {slow SS typical TT fast FF}
+if {![dict exists $processes $corner]} {
+  puts "$script_name: FAIL corner '$corner' is not slow, typical or fast"
   exit 1
 }
-set process [dict get {slow SS fast FF} $corner]
+set process [dict get $processes $corner]
 
 # A SPEF that is named must be there. Only a run without SPEF in its
 # environment, such as a bad case on the clock tree's database, estimates.

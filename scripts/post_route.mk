@@ -1,14 +1,15 @@
 .PHONY: clock-skew clock-skew-bad sram-hold sram-hold-bad stage-margins stage-margins-bad check-floorplan-routed \
-	check-floorplan-routed-bad
+	check-floorplan-routed-bad clock-slew-table
 
 # SIGN-OFF DATABASE AND PARASITICS
 # Our own post-route timing reads the database that signoff/sounder.toml
 # names and the extraction that sign-off made of it for each corner, so that
 # both time the same parasitics. The flow's 6_final.spef is not read.
-SIGNOFF_DIR       ?= build/signoff/sounder
-SIGNOFF_DB        ?= $(RESULTS)/6_final.odb
-SIGNOFF_SPEF_SLOW ?= $(SIGNOFF_DIR)/parasitics/SS.spef
-SIGNOFF_SPEF_FAST ?= $(SIGNOFF_DIR)/parasitics/FF.spef
+SIGNOFF_DIR          ?= build/signoff/sounder
+SIGNOFF_DB           ?= $(RESULTS)/6_final.odb
+SIGNOFF_SPEF_SLOW    ?= $(SIGNOFF_DIR)/parasitics/SS.spef
+SIGNOFF_SPEF_FAST    ?= $(SIGNOFF_DIR)/parasitics/FF.spef
+SIGNOFF_SPEF_TYPICAL ?= $(SIGNOFF_DIR)/parasitics/TT.spef
 
 CLOCK_DIR  = build/clock
 CLOCK_TOOL = env TECH_DIR=$(TECH_DIR) DB=$(SIGNOFF_DB) openroad -no_splash -exit
@@ -39,6 +40,49 @@ clock-skew-bad: $(CLOCK_DIR)/bad/skew_bad.odb
 	CORNER=slow TECH_DIR=$(TECH_DIR) DB=$< scripts/expect_fail.sh clock-skew-bad \
 	  'FAIL clk spread .* exceeds 80 ps' 'latest u_sweep\.pair_power\[0\]\[3\]' -- \
 	  openroad -no_splash -exit scripts/clock_skew.tcl
+
+# CLOCK-PIN SLEW TABLE
+# Every clock pin over 50 ps at TT with its leaf net as routed and as the tree
+# stage estimated it. This is a report: sign-off's clocks check judges the
+# slew. The slow and fast corners are timed when their SPEF is there. Each
+# wave runs at most three sessions of one thread.
+CLOCK_SLEW_TREE_DB ?= $(RESULTS)/4_cts.odb
+CLOCK_SLEW_DIR      = $(CLOCK_DIR)/slew
+CLOCK_SLEW_TOOL     = env TECH_DIR=$(TECH_DIR) openroad -no_splash -threads 1 -exit scripts/clock_slew.tcl
+
+clock-slew-table:
+	mkdir -p $(CLOCK_SLEW_DIR)
+	routed=""; tree=""; pids=""; \
+	for corner in typical slow fast; do \
+	  case $$corner in \
+	    typical) spef=$(SIGNOFF_SPEF_TYPICAL); process=TT ;; \
+	    slow) spef=$(SIGNOFF_SPEF_SLOW); process=SS ;; \
+	    fast) spef=$(SIGNOFF_SPEF_FAST); process=FF ;; \
+	  esac; \
+	  if [ $$corner != typical ] && [ ! -f $$spef ]; then \
+	    echo "clock_slew: $$process not timed on the routed database, $$spef is missing"; \
+	    continue; \
+	  fi; \
+	  routed="$$routed $$process=$(CLOCK_SLEW_DIR)/routed_$$corner"; \
+	  CORNER=$$corner DB=$(SIGNOFF_DB) SPEF=$$spef TABLE=$(CLOCK_SLEW_DIR)/routed_$$corner $(CLOCK_SLEW_TOOL) \
+	    > $(CLOCK_SLEW_DIR)/routed_$$corner.log 2>&1 & pids="$$pids $$corner:$$!"; \
+	done; \
+	for job in $$pids; do \
+	  wait $${job#*:} || { tail -5 $(CLOCK_SLEW_DIR)/routed_$${job%%:*}.log; exit 1; }; \
+	done; \
+	pids=""; \
+	for corner in slow typical fast; do \
+	  case $$corner in slow) process=SS ;; typical) process=TT ;; fast) process=FF ;; esac; \
+	  tree="$$tree $$process=$(CLOCK_SLEW_DIR)/tree_$$corner"; \
+	  CORNER=$$corner DB=$(CLOCK_SLEW_TREE_DB) TABLE=$(CLOCK_SLEW_DIR)/tree_$$corner $(CLOCK_SLEW_TOOL) \
+	    > $(CLOCK_SLEW_DIR)/tree_$$corner.log 2>&1 & pids="$$pids $$corner:$$!"; \
+	done; \
+	for job in $$pids; do \
+	  wait $${job#*:} || { tail -5 $(CLOCK_SLEW_DIR)/tree_$${job%%:*}.log; exit 1; }; \
+	done; \
+	$(PYTHON) scripts/clock_slew.py --routed $$routed --tree $$tree --spef $(SIGNOFF_SPEF_TYPICAL) \
+	  --routed-db $(SIGNOFF_DB) --tree-db $(CLOCK_SLEW_TREE_DB) \
+	  --rst $(CLOCK_DIR)/clock_slew.rst --csv $(CLOCK_DIR)/clock_slew_nets.csv
 
 # SRAM HOLD
 sram-hold:
