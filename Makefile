@@ -39,7 +39,7 @@ define stage
 endef
 
 .PHONY: tech synth floorplan place global-place check-cells check-cells-bad check-floorplan check-floorplan-bad \
-	check-flow check-flow-bad early cts grt route final signoff check-cells-final clean-flow
+	check-flow check-flow-bad early cts cts-slew cts-slew-bad grt route final signoff check-cells-final clean-flow
 
 # TECHNOLOGY
 # Later stages follow the generated files, not the generator.
@@ -131,7 +131,7 @@ early: place
 	signoff run signoff/sounder.toml --early $(RESULTS)/3_place.odb --out build/signoff/early -j 8
 
 # CLOCK TREE
-CTS_INPUTS = $(RESULTS)/3_place.odb flow/config.mk flow/cts.mk flow/cts.tcl flow/cts_gates.tcl flow/cts_trunk.tcl flow/sram_map.tcl flow/cts_split.tcl flow/cts_sinks.tcl flow/cts_skew.tcl flow/scan_order.tcl \
+CTS_INPUTS = $(RESULTS)/3_place.odb flow/config.mk flow/cts.mk flow/cts.tcl flow/cts_gates.tcl flow/cts_trunk.tcl flow/sram_map.tcl flow/cts_split.tcl flow/cts_sinks.tcl flow/cts_clone.tcl flow/cts_skew.tcl flow/scan_order.tcl \
 	flow/cts_repair.tcl flow/cts_hold.tcl flow/cts_report.tcl flow/margins.txt constraints
 
 cts: place
@@ -143,10 +143,45 @@ GRT_INPUTS = $(RESULTS)/4_cts.odb flow/config.mk flow/route.mk flow/margins.txt
 grt: cts
 	$(call stage,grt,$(GRT_INPUTS), $(ORFS) SETUP_SLACK_MARGIN=$(call margin,global_route) do-5_1_grt)
 
+# CLOCK-PIN SLEW OF THE TREE
+# Every clk and clk_mac pin must be under the tree stage's target at the
+# typical corner before detailed routing starts. The slow and fast corners
+# are reported against the same figure.
+cts_setting    = $(shell awk '$$1 == "export" && $$2 == "$(1)" { print $$4 }' flow/cts.mk)
+CTS_SLEW_DIR   = build/clock/tree
+CTS_SLEW_TOOL  = env TECH_DIR=$(TECH_DIR) CTS_CLOCK_WIRE_RES=$(call cts_setting,CTS_CLOCK_WIRE_RES) \
+	CTS_CLOCK_WIRE_CAP=$(call cts_setting,CTS_CLOCK_WIRE_CAP) TARGET_PS=$(call cts_setting,CTS_CLOCK_SLEW_TYPICAL) \
+	openroad -no_splash -threads 2 -exit scripts/cts_slew.tcl
+CTS_SLEW_DB   ?= $(RESULTS)/4_cts.odb
+
+cts-slew: cts
+	mkdir -p $(CTS_SLEW_DIR)
+	for corner in slow typical fast; do \
+	  CORNER=$$corner BINDING=$$([ $$corner = typical ] && echo 1 || echo 0) DB=$(CTS_SLEW_DB) \
+	    $(CTS_SLEW_TOOL) > $(CTS_SLEW_DIR)/$$corner.log 2>&1 & \
+	done; \
+	wait; \
+	status=0; \
+	for corner in slow typical fast; do \
+	  grep '^cts_slew:' $(CTS_SLEW_DIR)/$$corner.log | tail -n 12 || tail -n 5 $(CTS_SLEW_DIR)/$$corner.log; \
+	  grep -q "^cts_slew: PASS $$corner" $(CTS_SLEW_DIR)/$$corner.log || status=1; \
+	done; \
+	exit $$status
+
+# One register of a short leaf net moved 150 um along the strip.
+$(CTS_SLEW_DIR)/bad/stretched.odb: $(RESULTS)/4_cts.odb tests/cases/stretch_clock_leaf.tcl
+	mkdir -p $(dir $@)
+	DB=$< BAD_DB=$@ LEAF='u_sweep.pair_power[0][3]$$_DFF_P_' DISTANCE=150 \
+	  openroad -no_splash -exit tests/cases/stretch_clock_leaf.tcl > $(CTS_SLEW_DIR)/bad/stretched.log 2>&1
+
+cts-slew-bad: $(CTS_SLEW_DIR)/bad/stretched.odb
+	CORNER=typical BINDING=1 DB=$< scripts/expect_fail.sh cts-slew-bad \
+	  'FAIL .* clock pins over .* at the typical corner' 'u_sweep\.pair_power\[0\]\[3\]' -- $(CTS_SLEW_TOOL)
+
 # DETAILED ROUTE AND FILL
 ROUTE_INPUTS = $(RESULTS)/5_1_grt.odb flow/config.mk flow/route.mk
 
-route: grt
+route: grt cts-slew
 	$(call stage,route,$(ROUTE_INPUTS), $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # FINAL VIEWS AND GDS

@@ -11,7 +11,9 @@ export CTS_GATE_FANOUT      = 32
 # extraction 23% below the estimate (runs/correlation.rst).
 export CTS_ARGS             = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
 	-sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -buf_list {$(CTS_BUF_LIST)} -apply_ndr root_only
-export CTS_SRAM_GATE        = ICGx3_ASAP7_75t_L
+# An ICGx3 drove the SRAM clock pin (25 fF) at 54 to 66 ps at TT in F5's
+# routed block. The ICGx8DC reads 22 to 33 ps at the tree stage.
+export CTS_SRAM_GATE        = ICGx8DC_ASAP7_75t_L
 export PRE_CTS_TCL          = $(FLOW_DIR)/cts.tcl
 
 # TRUNK
@@ -51,6 +53,22 @@ export CTS_SPLIT_SPAN        = 0
 export CTS_SINK_SPAN         = 60
 export CTS_SINK_DISTANCE     = 40
 export CTS_SINK_TOLERANCE    = 20
+
+# LEAF DRIVER CLONES
+# The placement estimate times the leaf clock nets with the signal wire, and
+# set_wire_rc -clock does not reach them. Clock slew is judged with a clock
+# wire in its place, fitted on run F5's routed clock pins at the typical
+# corner (scripts/fit_clock_wire.py, runs/clock_slew.rst). Every F5 pin that
+# this estimate put under CTS_CLOCK_SLEW_TYPICAL routed at 55 ps or less, 5 ps
+# inside sign-off's 60 ps. make cts-slew holds every clk and clk_mac pin to
+# it before detailed routing. Inside the stage only the slow and fast
+# corners are loaded, so leaf nets are split against CTS_CLONE_SLEW at the
+# slow corner, where wire-bound nets read 1.15 times their typical slew.
+export CTS_CLOCK_WIRE_RES     = 0.030
+export CTS_CLOCK_WIRE_CAP     = 0.210
+export CTS_CLOCK_SLEW_TYPICAL = 40
+export CTS_CLONE_SLEW         = 46
+export CTS_CLONE_PASSES       = 4
 
 # SCAN ORDER AFTER THE TREE
 # A hop whose estimated hold slack falls CTS_SCAN_TOLERANCE ps short costs

@@ -81,7 +81,7 @@ global_connect
 # An ICGx1 that drives an SRAM clock pin (25 fF) on its own slows by 2.2
 # from the fast corner to the slow one, where the tree slows by 1.6, so the
 # SRAM offset set at the fast corner shrank at the slow corner. A larger
-# gate scales with the tree.
+# gate scales with the tree and keeps the pin's edge sharp (CTS_SRAM_GATE).
 set sram_gate [[ord::get_db] findMaster $::env(CTS_SRAM_GATE)]
 foreach inst [$block getInsts] {
   if {![string match fakeram* [[$inst getMaster] getName]]} continue

@@ -11,6 +11,7 @@ report_clock_skew -hold -scenes fast -digits 1 >> $::env(REPORTS_DIR)/4_cts_skew
 # LONG LEAF NETS, TRIM AND SCAN ORDER
 source $::env(FLOW_DIR)/cts_split.tcl
 source $::env(FLOW_DIR)/cts_sinks.tcl
+source $::env(FLOW_DIR)/cts_clone.tcl
 source $::env(FLOW_DIR)/cts_skew.tcl
 source $::env(FLOW_DIR)/scan_order.tcl
 estimate_parasitics -placement

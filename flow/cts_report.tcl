@@ -52,6 +52,23 @@ dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
 }
 summary_line $report "clock_pin_slew_ps [format %.1f $worst_slew] at $worst_pin, $over pins over $::env(CTS_CLOCK_SLEW)"
 
+# The same with the fitted clock wire, over both clocks, against the clone
+# limit. make cts-slew reads the typical corner.
+wire_estimate clock
+set worst_slew 0.0
+set worst_pin ""
+set over 0
+foreach pin [get_pins [all_registers -clock_pins]] {
+  set slew [get_property $pin slew_max]
+  if {$slew > $::env(CTS_CLONE_SLEW)} { incr over }
+  if {$slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_pin [get_full_name $pin]
+  }
+}
+summary_line $report "clock_pin_slew_clock_wire_ps [format %.1f $worst_slew] at $worst_pin, $over pins over $::env(CTS_CLONE_SLEW)"
+wire_estimate signal
+
 # SRAM OFFSET
 set fast_latency {}
 dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {

@@ -72,6 +72,33 @@ proc split_net {net index} {
   $buffer setPlacementStatus PLACED
 }
 
+# CLOCK WIRE ESTIMATE
+# The placement estimate times the leaf clock nets with the signal wire
+# values, and set_wire_rc -clock changes nothing there. Clock slew is
+# therefore judged with the fitted clock wire put in place of the signal
+# wire for the estimate, and the signal wire goes back before any timing
+# repair.
+proc wire_estimate {kind} {
+  if {$kind eq "clock"} {
+    set resistance [expr {$::env(CTS_CLOCK_WIRE_RES) * 1e3 / 1e-6}]
+    set capacitance [expr {$::env(CTS_CLOCK_WIRE_CAP) * 1e-15 / 1e-6}]
+  }
+  foreach scene [sta::scenes] {
+    if {![dict exists $::signal_wire $scene]} {
+      dict set ::signal_wire $scene [list [est::wire_signal_resistance $scene] [est::wire_signal_capacitance $scene]]
+    }
+    if {$kind ne "clock"} { lassign [dict get $::signal_wire $scene] resistance capacitance }
+    est::set_h_wire_signal_rc_cmd $scene $resistance $capacitance
+    est::set_v_wire_signal_rc_cmd $scene $resistance $capacitance
+  }
+  # Without a full delay update after a new wire value, slews read pin by
+  # pin came out of the last estimate.
+  estimate_parasitics -placement
+  sta::delays_invalid
+  sta::find_delays
+}
+if {![info exists ::signal_wire]} { set ::signal_wire {} }
+
 # Nets of the clk tree, through its buffers and clock gates.
 proc clock_nets {} {
   set nets {}

@@ -58,6 +58,7 @@ checks=(
   "check_cells check-cells-final"
   "check_floorplan check-floorplan-routed"
   "check_wires check-wires"
+  "cts_slew cts-slew"
   "clock_skew clock-skew"
   "sram_hold sram-hold"
   "stage_margins stage-margins"
@@ -74,7 +75,7 @@ for entry in "${checks[@]}"; do
 done
 
 # Each of our own checks is also shown failing on its bad input.
-for target in check-floorplan-routed-bad check-wires-bad clock-skew-bad sram-hold-bad stage-margins-bad \
+for target in cts-slew-bad check-floorplan-routed-bad check-wires-bad clock-skew-bad sram-hold-bad stage-margins-bad \
     check-rc-bad scan-flush-bad xcheck-bad check-views-bad; do
   own "${target//-/_}" make --no-print-directory RUN_DIR="build/$RUN" SIGNOFF_DIR="$OUT" VIEWS_CHECKED=build/views \
     "$target"
