@@ -38,6 +38,8 @@ export CTS_SKEW_LIMIT        = 66
 # Late leaf groups at the west end found no earlier tap within 30 um (C5).
 export CTS_TAP_DISTANCE      = 60
 export CTS_SRAM_TAP_DISTANCE = 100
+# Each SRAM pass tries one tap an SRAM, and a tap that misses costs a pass.
+export CTS_SRAM_PASSES       = 8
 export CTS_TAP_WIRE_SLOW     = 0.31
 export CTS_TAP_WIRE_FAST     = 0.19
 # A move that leaves a pin of its new net over CTS_CLOCK_SLEW ps at the

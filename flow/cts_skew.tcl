@@ -68,6 +68,17 @@ proc delay_group {group} {
   [$buffer findITerm Y] connect $net
   $buffer setLocation {*}[$group getLocation]
   $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+proc undo_delay {group buffer} {
+  set iterm [group_input $group]
+  set net [$iterm getNet]
+  set above [[$buffer findITerm A] getNet]
+  $iterm disconnect
+  $iterm connect $above
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
 }
 
 # TAPS
@@ -114,7 +125,7 @@ proc feeds_from {net group} {
   return [expr {$net ne "NULL"}]
 }
 
-proc pick_tap {group taps score distance} {
+proc pick_tap {group taps score distance {skip {}}} {
   set iterm [group_input $group]
   set own [$iterm getNet]
   set here_slow [pin_latency $iterm slow]
@@ -125,7 +136,8 @@ proc pick_tap {group taps score distance} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   dict for {net tap} $taps {
     lassign $tap tap_x tap_y slow fast driver
-    if {$driver eq $group || $net eq $own || [dict exists $::rejected_taps [list $group $net]]} continue
+    if {$driver eq $group || $net eq $own || [dict exists $skip $net]} continue
+    if {[dict exists $::rejected_taps [list $group $net]]} continue
     set span [expr {double(abs($tap_x - $x) + abs($tap_y - $y)) / $dbu}]
     if {$span > $distance || [feeds_from $net $group]} continue
     set value [apply $score [expr {$slow + $::env(CTS_TAP_WIRE_SLOW) * $span - $here_slow}] \
@@ -165,8 +177,9 @@ proc remove_idle_buffers {net} {
 # A move hangs its group on a net that may already be long, so every net
 # that took a group is timed again, and the last groups moved onto a net
 # whose worst pin is over CTS_CLOCK_SLEW ps go back, one at a time
-# (net_slew in flow/cts_split.tcl).
-proc apply_moves {moves} {
+# (net_slew in flow/cts_split.tcl). A judge, where given, returns the kept
+# moves that go back as well.
+proc apply_moves {moves {judge ""}} {
   set applied {}
   foreach move $moves {
     lassign $move group net
@@ -177,16 +190,30 @@ proc apply_moves {moves} {
   }
   estimate_parasitics -placement
   set reverted 0
+  set kept {}
   foreach move [lreverse $applied] {
     lassign $move group old net
-    if {[net_slew $net] <= $::env(CTS_CLOCK_SLEW)} continue
+    if {[net_slew $net] <= $::env(CTS_CLOCK_SLEW)} {
+      lappend kept $move
+      continue
+    }
     move_group $group $old
     estimate_parasitics -placement
     dict set ::rejected_taps [list $group $net] 1
     incr reverted
   }
+  set judged 0
+  if {$judge ne "" && [llength $kept] > 0} {
+    foreach move [{*}$judge $kept] {
+      lassign $move group old net
+      move_group $group $old
+      dict set ::rejected_taps [list $group $net] 1
+      incr judged
+    }
+    if {$judged > 0} { estimate_parasitics -placement }
+  }
   foreach move $applied { remove_idle_buffers [lindex $move 1] }
-  return [list [expr {[llength $applied] - $reverted}] $reverted]
+  return [list [expr {[llength $applied] - $reverted - $judged}] $reverted $judged]
 }
 
 # REGISTER GROUPS
@@ -248,13 +275,16 @@ proc channel_registers {sram} {
   return [dict keys $insts]
 }
 
-set early $::env(CTS_SRAM_EARLY)
-set limit $::env(CTS_SKEW_LIMIT)
 set ::sram_channels {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match fakeram* [[$inst getMaster] getName]]} { dict set ::sram_channels $inst [channel_registers $inst] }
 }
-for {set pass 1} {$pass <= 5} {incr pass} {
+
+# Latencies in ps of each SRAM at both corners, with its target, floor and
+# earliest channel register, from one reading of the tree. Every move shifts
+# the channel and the latest register by a few ps, so the window is read
+# again at each pass.
+proc sram_windows {} {
   set by_inst {}
   set latest 0.0
   dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
@@ -264,10 +294,9 @@ for {set pass 1} {$pass <= 5} {incr pass} {
     dict set by_inst $inst [list $slow $fast]
     if {![string match fakeram* [[$inst getMaster] getName]]} { set latest [expr {max($latest, $slow)}] }
   }
-  set floor [expr {$latest - $limit}]
-  set taps [clock_taps]
-  set moves {}
-  set delays {}
+  set ::sram_latest $latest
+  set floor [expr {$latest - $::env(CTS_SKEW_LIMIT)}]
+  set windows {}
   dict for {sram registers} $::sram_channels {
     lassign [dict get $by_inst $sram] slow fast
     set channel {}
@@ -275,25 +304,168 @@ for {set pass 1} {$pass <= 5} {incr pass} {
       if {[dict exists $by_inst $register]} { lappend channel [lindex [dict get $by_inst $register] 1] }
     }
     if {[llength $channel] == 0} { error "cts_skew: [$sram getName] has no channel registers" }
-    set target [expr {[tcl::mathfunc::min {*}$channel] - $early}]
+    set first [tcl::mathfunc::min {*}$channel]
+    dict set windows $sram [list $fast [expr {$first - $::env(CTS_SRAM_EARLY)}] $slow $floor $first]
+  }
+  return $windows
+}
+
+proc window_miss {fast target slow floor} {
+  return [expr {max(0.0, $fast - $target) + max(0.0, $floor - $slow)}]
+}
+
+# The tap latencies are read before any move and leave out the load that the
+# move adds, so a chosen tap can land the SRAM further from its window. Each
+# move or delay is timed again against the window it was chosen for and goes
+# back unless it gains at least 0.1 ps. It also goes back when it takes the
+# SRAM further below its floor, because the floor holds the spread and hold
+# buffers cover a late SRAM. A tap on the register tree also
+# delays the registers below it, so a move onto a net above the latest
+# register goes back when that register is later than before, since it
+# raises the floor of every SRAM and the spread.
+proc sram_no_gain {moves} {
+  set latest 0.0
+  dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+    set slow [expr {[dict get $corners slow] * 1e12}]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$slow > $latest && ![string match fakeram* [[[$iterm getInst] getMaster] getName]]} {
+      set latest $slow
+      set last $iterm
+    }
+  }
+  set above {}
+  if {$latest > $::sram_latest + 0.1} {
+    set net [$last getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 100} {incr depth} {
+      dict set above $net 1
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set input [group_input [$driver getInst]]
+      if {$input eq "NULL"} break
+      set net [$input getNet]
+    }
+  }
+  set lost {}
+  foreach move $moves {
+    set group [lindex $move 0]
+    if {[dict exists $above [lindex $move 2]]} {
+      lappend lost $move
+      continue
+    }
+    lassign [dict get $::sram_trials $group] sram miss target floor short
+    set clock [$sram findITerm clk]
+    set slow [pin_latency $clock slow]
+    set now [window_miss [pin_latency $clock fast] $target $slow $floor]
+    if {$now > $miss - 0.1 || $floor - $slow > $short + 0.1} { lappend lost $move }
+  }
+  return $lost
+}
+
+proc sram_state {} {
+  set state {}
+  dict for {sram registers} $::sram_channels {
+    lappend state [[[group_input [clock_group [$sram findITerm clk]]] getNet] getName]
+  }
+  return $state
+}
+
+# A tap net already over the slew limit is left out, since the guard would
+# send back any group moved onto it. The passes end when every SRAM is
+# inside, when a pass keeps no change, or when the SRAM clocks return to the
+# nets of an earlier pass.
+set seen [dict create [sram_state] 0]
+set ::delay_refused {}
+set ending "the limit of $::env(CTS_SRAM_PASSES) passes"
+for {set pass 1} {$pass <= $::env(CTS_SRAM_PASSES)} {incr pass} {
+  set windows [sram_windows]
+  set taps [clock_taps]
+  set full {}
+  dict for {net tap} $taps {
+    if {[net_slew $net] > $::env(CTS_CLOCK_SLEW)} { dict set full $net 1 }
+  }
+  set moves {}
+  set delays {}
+  set ::sram_trials {}
+  dict for {sram window} $windows {
+    lassign $window fast target slow floor
     puts [format "cts_skew: SRAM pass %d, %s at %.1f ps fast (target %.1f), %.1f ps slow (floor %.1f)" \
       $pass [$sram getName] $fast $target $slow $floor]
-    if {$fast <= $target && $slow >= $floor} continue
+    set miss [window_miss $fast $target $slow $floor]
+    if {$miss == 0} continue
     set group [clock_group [$sram findITerm clk]]
+    dict set ::sram_trials $group [list $sram $miss $target $floor [expr {max(0.0, $floor - $slow)}]]
     set score [list {slow fast} "expr {10 * max(0, $fast + \$fast - $target) + 10 * max(0, $floor - $slow - \$slow) + abs($fast + \$fast - $target + 3)}"]
-    set net [pick_tap $group $taps $score $::env(CTS_SRAM_TAP_DISTANCE)]
+    set net [pick_tap $group $taps $score $::env(CTS_SRAM_TAP_DISTANCE) $full]
     puts "cts_skew: SRAM pass $pass, [$sram getName] to [$net getName]"
     if {$net ne [[group_input $group] getNet]} {
       lappend moves [list $group $net]
-    } elseif {$slow < $floor} {
+    } elseif {$slow < $floor && ![dict exists $::delay_refused $group]} {
       lappend delays $group
     }
   }
-  lassign [apply_moves $moves] moved reverted
-  foreach group $delays { delay_group $group }
+  if {[dict size $::sram_trials] == 0} {
+    set ending "pass $pass, with every SRAM inside"
+    break
+  }
+  puts "cts_skew: SRAM pass $pass, [dict size $full] of [dict size $taps] taps over $::env(CTS_CLOCK_SLEW) ps left out"
+
+  lassign [apply_moves $moves sram_no_gain] moved reverted judged
+  set buffers {}
+  foreach group $delays { lappend buffers [list $group [delay_group $group]] }
+  set undone 0
+  if {[llength $buffers] > 0} {
+    estimate_parasitics -placement
+    foreach trial [sram_no_gain $buffers] {
+      undo_delay {*}$trial
+      dict set ::delay_refused [lindex $trial 0] 1
+      incr undone
+    }
+  }
   estimate_parasitics -placement
-  puts "cts_skew: SRAM pass $pass, $moved SRAM clocks moved, $reverted moved back, [llength $delays] delayed"
-  if {$moved + [llength $delays] == 0} break
+  set delayed [expr {[llength $buffers] - $undone}]
+  puts "cts_skew: SRAM pass $pass, $moved SRAM clocks moved, $reverted moved back for slew, $judged moved back for no gain, $delayed delayed, $undone delays undone"
+
+  if {$moved + $delayed == 0} {
+    set ending "pass $pass, which kept no change"
+    break
+  }
+  set state [sram_state]
+  if {[dict exists $seen $state]} {
+    set ending "pass $pass, which repeats the nets after pass [dict get $seen $state]"
+    break
+  }
+  dict set seen $state $pass
 }
+
+# SRAM WINDOW REPORT
+# Each SRAM as the trim leaves it: fast latency against its target (offset
+# from its earliest channel register) and slow latency against the floor.
+set windows [sram_windows]
+set outside 0
+set report [open $::env(REPORTS_DIR)/4_cts_sram_window.rpt w]
+puts $report [format "%-30s %8s %9s %9s %8s %8s %8s %8s  %s" sram fast_ps target_ps offset_ps over_ps slow_ps floor_ps short_ps window]
+dict for {sram window} $windows {
+  lassign $window fast target slow floor first
+  set over [expr {max(0.0, $fast - $target)}]
+  set short [expr {max(0.0, $floor - $slow)}]
+  set name [string map {\\ ""} [$sram getName]]
+  set place inside
+  if {$over > 0 || $short > 0} {
+    set place outside
+    incr outside
+    puts [format "cts_skew: SRAM outside window %s, fast %.1f ps against target %.1f (%.1f over), slow %.1f ps against floor %.1f (%.1f short)" \
+      $name $fast $target $over $slow $floor $short]
+  }
+  puts $report [format "%-30s %8.1f %9.1f %9.1f %8.1f %8.1f %8.1f %8.1f  %s" \
+    $name $fast $target [expr {$first - $fast}] $over $slow $floor $short $place]
+}
+puts $report "sram_outside_window $outside of [dict size $windows], passes ended at $ending"
+close $report
+puts "cts_skew: SRAM passes ended at $ending, $outside of [dict size $windows] SRAMs outside window"
+
 global_connect
-puts "cts_skew: $::trim_count trim buffers"
+set trims 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match cts_trim_* [$inst getName]]} { incr trims }
+}
+puts "cts_skew: $trims trim buffers"
