@@ -318,7 +318,8 @@ The tree stage is flow/cts.mk with our hooks before the builder
 
 #. Every clock gate over 32 registers is split into clones at the centre
    of their share (flow/cts_gates.tcl, 347 clones in F3), and each SRAM's
-   gate is swapped to an ICGx3.
+   gate is swapped to an ICGx8DC. The ICGx3 of F3 to F5 gave the SRAM
+   clock pins 54 to 66 ps at TT in F5's routed block.
 #. The stock builder buffers the west pin's net to a root at the centre
    and grows a balanced tree of SLVT BUFx12 and BUFx8, with clusters of 24
    sinks and 40 um.
@@ -328,6 +329,13 @@ The tree stage is flow/cts.mk with our hooks before the builder
    its channel at FF, and no more than 72 ps ahead of the latest register
    at SS. In F3 three passes moved 24, 10 and 4 groups and no trim buffer
    was added.
+#. Each leaf net whose worst pin is over 46 ps at SS in the clock-wire
+   estimate is split between its driver and a copy of the driver at the
+   far sinks, at the same level of the tree (flow/cts_clone.tcl). The
+   placement estimate times leaf clock nets with the signal wire, so the
+   stage puts a clock wire of 0.030 kohm/um and 0.210 fF/um in its place
+   for these decisions, fitted on F5's routed pins at TT
+   (runs/clock_slew.rst).
 #. The scan chains are stitched again in an order that follows the tree
    (flow/scan_order.tcl).
 #. The scan_en tree that placement built is removed and built again over
@@ -338,6 +346,20 @@ The tree stage is flow/cts.mk with our hooks before the builder
    (flow/cts_hold.tcl), first with the HB cells free up to zero slack and
    then with BUFx2 up to the 10 ps margin. F3 took 239 cells in the first
    pass and 865 in the second.
+
+``make cts-slew`` then times every clk and clk_mac pin of the tree
+stage's database at SS, TT and FF in the same clock-wire estimate, lists
+each pin over 40 ps, and fails at TT, which stops ``make route`` before
+detailed routing. Every F5 pin under 40.4 ps in this estimate routed at
+55 ps or less, against sign-off's 60 ps at TT. ``make cts-slew-bad`` moves
+one register 150 um along the strip and must fail.
+
+The SRAM passes of the trim end when every SRAM is inside its window, when
+a pass keeps no move, or when the SRAM nets repeat an earlier pass, at
+most CTS_SRAM_PASSES. A move that does not bring its SRAM nearer its
+window, or that makes the latest register later, goes back, and
+4_cts_sram_window.rpt lists each SRAM against its window with what is
+left outside.
 
 Each variant of the tree was first built by the builder alone on the P3
 placement (runs/cts_round3.rst, section Tree experiments). Most of the

@@ -1,0 +1,149 @@
+Clock-pin slew: cause, calibration and leaf clones
+==================================================
+
+Sign-off holds every register clock pin to 60 ps at TT on its own
+extraction. F4 missed it on 10 pins (93.4 ps), and the tree stage's
+attempts so far worked from the tree stage's own figure, which read
+173 ps where the routed block read 93 ps. This record reads the cause on
+the routed database of F5, fits the tree stage's estimate to it, and
+describes the fix that the closure run F6 carries.
+
+F5 is ``make signoff SIGNOFF_ARGS=--record`` from an empty build folder on
+a clean checkout of commit 915a198 (the G7 sink moves and the per-layer RC
+refitted on F3). Its ECO stage stopped in the first hold pass (STA-2204,
+fixed in commit fcbc5db), so the F5 figures below come from its routed
+database 5_route.odb and the flow's own extraction 5_4_eco_routed.spef,
+timed at TT with ``make clock-slew-table`` (scripts/clock_slew.tcl and
+scripts/clock_slew.py). F5 was then taken through the fixed ECO and
+sign-off from its routed database (runs/route.rst).
+
+Cause on F5's routed block
+--------------------------
+
+Eight of 11,508 clk and clk_mac pins were over 60 ps at TT, on two kinds
+of net. Sign-off counts 11,492 register pins without the 16 SRAM clock
+pins, and read the decoder pins alone (79.6 ps on its extraction).
+
+===================================  ==========  =====  ======================  ===========  =============  ==============
+Leaf net                             Driver      Sinks  Routed um (layer)       R, C         TT driver to   Tree stage SS
+                                                                                             far pin (ps)   far pin (ps)
+===================================  ==========  =====  ======================  ===========  =============  ==============
+clknet_1_1_0_u_decoder.header_clk    BUFx8 SL    10     M2 17.5, M3 13.9,       4,665 ohm,   33.3 to 85.0   127.2
+                                                        M4 120.1                24.4 fF
+chain[3].u_ram_p1_h0.ram_clk         ICGx3 L     1      M4 11.5 and stubs       489 ohm,     81.3 to 65.9   95.6
+(worst of the 16 SRAM gates)                                                    2.4 fF
+clknet_leaf_6_clk_regs               BUFx12 SL   18     M2 27.5, M3 14.8,       4,403 ohm,   22.9 to 55.7   49.8
+(worst register net under 60 ps)                        M6 49.1                 16.9 fF
+===================================  ==========  =====  ======================  ===========  =============  ==============
+
+* The decoder's header gate has 28 registers, four of them 130 um west of
+  the rest in the north band. The builder hung those four and six others
+  on one BUFx8 beside the east group, so the west group sits at the end of
+  95 um of wire. Its slew rises from 33 ps at the driver to 85 ps, which is
+  wire resistance. A dummy load (``clkload455``) sits at the driver.
+* Each SRAM clock pin (25 fF) hangs alone on its ICGx3 under 13 um of
+  wire. The gate's own edge is 70 to 81 ps, so these pins are bound by the
+  driver, and all 16 read 54 to 66 ps.
+* Leaf nets do not keep to M4 to M7. They carry 81% of their routed length
+  on M2 and M3, and only 80 of 1,027 reach M5 or above.
+
+The full table of the 43 pins over 50 ps is the output of ``make
+clock-slew-table`` and is not committed.
+
+What the tree stage estimates
+-----------------------------
+
+The placement estimate times leaf clock nets with the signal wire of
+set_wire_rc, whatever the clock wire says. On F5's tree at TT,
+``u_decoder.units_end[4]`` read 119.8 ps with the flow's values, 120.0 ps
+with the clock wire raised to 0.1 kohm/um, and 265.0 ps with the signal
+wire raised to 0.1 kohm/um. The 43 ohm/um clock value in the per-layer
+file has therefore never reached a leaf net.
+
+A second trap met on the way: after new wire values alone, slews read pin
+by pin in the same session kept the previous estimate unless the delays
+were invalidated and found again (``sta::delays_invalid``,
+``sta::find_delays``). The new helper ``wire_estimate`` in
+flow/cts_split.tcl does both.
+
+The clock wire was fitted on F5's tree and routed pins at TT
+(scripts/fit_clock_wire.py). Over the 463 pins that routed at 30 ps or
+more:
+
+==============  ===========  ==========  ========
+R (kohm/um)     C (fF/um)    Mean error  RMS
+==============  ===========  ==========  ========
+0.020           0.174        -10.8 ps    11.9 ps
+0.030           0.174        -8.0 ps     9.6 ps
+0.0406 (flow)   0.174        -4.9 ps     9.0 ps
+0.050           0.174        -2.0 ps     10.4 ps
+0.025           0.210        -7.2 ps     9.0 ps
+0.030           0.210        -5.6 ps     8.4 ps
+==============  ===========  ==========  ========
+
+The estimate cannot follow both kinds of error. It is 35 ps pessimistic on
+the long decoder net, which routed on M4, and up to 28 ps optimistic on
+short nets that routed on M2 and M3 with many vias (the worst,
+``u_ru_map.entry[17]``, read 20 ps and routed at 46 ps). The target is
+therefore taken from the envelope rather than from the mean. With 0.030
+kohm/um and 0.210 fF/um, every F5 pin that the estimate put at or under
+40.4 ps routed at 55 ps or less, 5 ps inside sign-off's limit for the
+spread between runs. The tree stage's target is 40 ps at TT
+(CTS_CLOCK_SLEW_TYPICAL), checked at SS, TT and FF by ``make cts-slew``,
+which fails at TT and stops the flow before detailed routing.
+
+Fix: clones of slow leaf drivers
+--------------------------------
+
+flow/cts_clone.tcl runs after the sink moves and before the trim. A leaf
+net of either clock whose worst pin is over CTS_CLONE_SLEW (46 ps at SS,
+the TT target times the SS to TT ratio of 1.15 that wire-bound nets show)
+is cut along the longer side of its sinks where the larger half is
+shortest, which falls into the widest gap. The half away from the driver
+moves to a copy of the driver at its centre, fed from the driver's own
+input net, so both halves stay at the same level of the tree and the trim
+balances them. Dummy loads stay with the driver. SRAM clock pins cannot be
+split, so the SRAM gates become ICGx8DC, whose pins read 22 to 33 ps at TT
+on F5's tree against 52 to 61 ps with the ICGx3, and arrive 16 ps earlier
+at TT.
+
+Each trial starts from F5's placement at 4 threads and runs the tree stage
+and global route. Pin slews are the tree stage's clock-wire estimate.
+
+=====  ==============================  ====  =====  ======  ===========  ==============  ==========  ===========
+Trial  Change                          Tree  Hold   Hold    Spread SS,   Worst pin TT    SRAM        Global
+                                       WNS   (ps)   cells   FF (ps)      (estimate)      offset FF   route WNS,
+                                       (ps)                                              (ps)        hold (ps)
+=====  ==============================  ====  =====  ======  ===========  ==============  ==========  ===========
+F5     G7 sink moves, no clones        88.4  +8.6   1,806   65.0, 55.1   119.8 (signal   11.4, 27.9  +58.8, +10.0
+                                                                         wire)
+G8     clones by the median, 0.020     90.4  +8.6   1,820   65.0, 52.0   not read        13.9, 28.6  +62.4, +10.0
+       kohm/um, 57 ps at SS
+G9     clones by the widest gap        90.4  +8.6   1,800   65.0, 52.0   60.7 (SRAM)     13.9, 27.4  +57.9, +10.0
+G10    G9, ICGx5 SRAM gates, 0.025     89.6  +8.8   1,773   67.0, 46.7   46.1 at 50 ps   11.6, 24.6  +51.9, +9.9
+       kohm/um                                                           target (pass)
+G11    G10 with the SRAM pass stop     89.3  +8.5   1,757   64.8, 50.3   not read        15.7, 27.3  +51.0, +10.0
+       (flow/cts_skew.tcl)
+=====  ==============================  ====  =====  ======  ===========  ==============  ==========  ===========
+
+G8 split six nets and, through stale slews, two of them needlessly. From
+G9 on, one clone split the decoder net at its gap. G10 and G11 lost 6 to
+8 ps at global route against G9, which follows the faster SRAM gates
+rather than the clones. Global route stayed above its 45 ps margin with no
+overflow in every trial.
+
+The committed settings (0.030 kohm/um, 0.210 fF/um, 40 ps at TT, 46 ps at
+SS, ICGx8DC SRAM gates) came from the fit after G11 and go untried into
+F6. Against 40 ps, ``make cts-slew`` on G10's tree lists 50 pins at TT: 5
+SRAM pins on ICGx5 gates and 45 register pins up to 57 ps
+(u_decoder.n_ltf, u_decoder.thresholds_end, u_sweep.flush), which the
+46 ps clone limit is expected to split.
+
+Not run
+-------
+
+* No trial was routed in detail. F6 is the first routed run with clones.
+* Sign-off's own extraction of F5 read 79.6 ps where the flow's read
+  85.0 ps on the worst pin. The fit uses the flow's extraction.
+* The SS to TT ratio of 1.15 was read on the decoder net only. Nets bound
+  by their driver scale more, so the SS limit is conservative for them.
