@@ -72,14 +72,23 @@ G7     working tree    own CTS    +95.3      0           +10.0 ps  0 at global  
 F4     1192577         sign-off   +50.2      0           +4.9 ps   0 at global     0      9,203 (55,152 cells)
        (clean          (OPEN)     (ext.)     (ext.)      (ext.)    route
        checkout)
+G8 to  working tree on   own CTS    +89.3 to   0           +9.9 to   0 at global     not    54,920 to 54,971 cells
+G11    F5's placement     stage,     +90.4                  +10.0 ps  route           run    (no taps)
+                          global     (+51.0 to              (global
+                          route      +62.4 GRT)             route)
+F5     915a198 (clean     routed,    +33.9      0           -5.2 ps   0 at global     0      9,202 (55,119 cells)
+       checkout)          ECO        (ext.,                 (ext.,    route
+                          stopped    pre-ECO)               pre-ECO)
+F5b    F5 with the ECO    sign-off   +42.6      0           -1.2 ps   0 at global     0      9,202 (55,119 cells)
+       fix of fcbc5db     (FAIL)     (ext.)     (ext.)      (ext.)    route
 =====  ==============  =========  =========  ==========  ========  ==============  =====  =========================
 
 Records: placement.rst (P1 to P3), cts_stock.rst (C0), cts_trunk.rst (C1 to
 C3; C1 and C3 stopped on the hold buffer limit and are in the record
 only), cts_round2.rst (C4 to C8; C5 to C7 are in the record only),
-route.rst (F1 to F4), stations.rst (C1, S14), cts_round3.rst (T1, T2, C5,
+route.rst (F1 to F5b), stations.rst (C1, S14), cts_round3.rst (T1, T2, C5,
 C7), correlation.rst (attempts on F2's extraction and the split of F3),
-cts_round4.rst (E1, G1 to G7, P4).
+cts_round4.rst (E1, G1 to G7, P4), clock_slew.rst (G8 to G11, S1 to S3).
 
 The layout pictures placed.png and routed.png (both F4, fill cells left
 out) are drawn from the databases by scripts/layout_boxes.tcl and

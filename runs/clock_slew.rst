@@ -139,6 +139,53 @@ SRAM pins on ICGx5 gates and 45 register pins up to 57 ps
 (u_decoder.n_ltf, u_decoder.thresholds_end, u_sweep.flush), which the
 46 ps clone limit is expected to split.
 
+SRAM passes of the trim
+-----------------------
+
+The SRAM passes of flow/cts_skew.tcl never settled within their five
+passes in the second round, and F5 ended the same way. F5's log shows
+why::
+
+    cts_skew: SRAM pass 1, 8 SRAM clocks moved, 8 moved back, 0 delayed
+
+* The slew guard sent every move onto an already slow tap back, and the
+  rejected tap was ruled out alone, so the next pass picked the next slow
+  tap. ``chain[3].u_ram_p1_h0`` tried four taps this way.
+* A tap's latency was read before the move, without the load that the
+  move adds, so moves overshot and some SRAMs flipped between two taps.
+* The window itself moved each pass (the floor read 397.8 to 402.2 ps),
+  partly because SRAM gates hung on register nets made those registers
+  later.
+
+The passes now skip taps already over the guard's limit, time each kept
+move again and undo it when it brings its SRAM no nearer its window,
+takes it further below its floor or makes the latest register later, and
+end when every SRAM is inside, when a pass keeps nothing, or when the
+SRAM nets repeat an earlier pass (CTS_SRAM_PASSES = 8). The window and
+the guard are unchanged. Three trials on F5's placement (S1 to S3, tree
+stage only, S3 also global route) added these rules one by one.
+
+=====  ===========================  =============  ===========  ==========  =============
+Trial  Rules                        SRAMs outside  Spread SS,   SRAM        Global route
+                                    the window     FF (ps)      offset FF   WNS (ps)
+                                                                (ps)
+=====  ===========================  =============  ===========  ==========  =============
+F5     limit of five passes         not reported   65.0, 55.1   11.4, 27.9  +58.8
+S1     gain check only              8 of 16        69.0, not    not read    not run
+                                                   read
+S2     with the latest register     4 of 16        70.3, 58.4   not read    not run
+S3     with the floor               4 of 16        62.7, 53.9   11.4, 27.4  +53.2
+=====  ===========================  =============  ===========  ==========  =============
+
+S3 ended at pass 5 because no further move kept a gain. Its four SRAMs
+outside the window are all late at FF, by 2.3 to 8.6 ps, with offsets of
+11.4 to 17.7 ps where 20 ps is the aim, and 19 ps or more above the floor
+at SS. 4_cts_sram_window.rpt lists each SRAM and the stage log prints a
+``cts_skew: SRAM outside window`` line for each. G11 carries the same
+rules with the clones and ICGx5 gates and ended at pass 7 with 4 of 16
+outside. S3 was run at 4 threads and F5 at 8, so its 5.6 ps less at
+global route is not read as a loss of the rules.
+
 Not run
 -------
 

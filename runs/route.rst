@@ -324,3 +324,50 @@ the rebuilt ones and the figures against runs/signoff.csv among them::
     SIGNOFF FAIL sounder (not signed off): 29 passed; failed: clocks; not applicable: frozen, antenna, levels, faults
 
 No second clean rebuild was run.
+
+F5: the third closure run
+-------------------------
+
+F5 is ``make signoff SIGNOFF_ARGS=--record`` from an empty build folder on
+a clean checkout of commit 915a198, the first run to route the G7 sink
+moves and the per-layer RC refitted on F3. It routed clean in 1 h 27 min
+(23.0 GB) and stopped in the ECO's first hold pass::
+
+    [ERROR STA-2204] get_property  is not an object.
+    Error: eco.tcl, 134 STA-2204
+
+Its extraction left hold misses for the ECO to repair (-5.2 ps at FF),
+which no earlier run had, and one short path started at an input port,
+which has no cell. Commit fcbc5db stops a path's data part at the port.
+With that one file changed in its checkout, ``make signoff
+SIGNOFF_ARGS=--record`` went on from F5's routed database (F5b): the ECO
+slowed two cells and left hold at -2.4 ps on the flow's extraction::
+
+    hold at u_ingress.data_pin[62]$_DFF_P_/D (-5.2 ps): input80 BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_R
+    after, extracted again: setup WNS 33.900 ps and TNS 0.000 ps at SS, hold WNS -2.392 ps at FF
+
+Sign-off of F5b ends SIGNOFF FAIL::
+
+    FAIL  slack        34 of 36 items passed
+            fail hold/func/FF: -0.001236 ns (at least 0), tone_data[62] to u_ingress.data_pin[62]$_DFF_P_/D
+    OPEN  clocks       14 of 16 items passed
+            fail slew/func/TT: 79.614 ps (at most 60), u_decoder.units_end[4]$_DFF_P_/CLK; 4 of 11492 pins over
+    FAIL  rebuilt      1 of 4 items passed
+    SIGNOFF FAIL sounder (not signed off): 25 passed; failed: slack, rebuilt; open: clocks
+
+* Hold. The one miss is an input port path whose only cell, the port
+  buffer, is already the slowest flavour. A Vt swap cannot mend it, and
+  hold repair at global route had left it +10 ps.
+* Clock-pin slew. The four pins are the west group of the decoder's
+  header gate, on one BUFx8 across 95 um of wire (runs/clock_slew.rst).
+  F4's ten pins on ``clknet_leaf_77`` are gone with the G7 moves.
+* Rebuilt. views/ holds F4's views, so any other layout differs from
+  them until the views are taken from it.
+
+Our own checks passed except correlation (open): clock_skew 69.0 ps at SS
+and 59.4 ps at FF with the SRAMs, sram_hold worst +12.1 ps, stage margins
+met (placement -11.6, tree -1.6 and global route +13.8 ps against the
+extracted +33.9 ps), and correlation 182 of 200 endpoints and 54.7% of
+nets, with the per-layer RC fitted on F3 that F5 was not tuned on. Setup
+at SS after the ECO is +42.6 ps, power 57.7 mW, cell area 9,202 um2 and
+utilisation_pct 75.1%.
