@@ -63,6 +63,16 @@ repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns 100 -ver
 foreach memory [get_cells -hierarchical -filter "ref_name == fakeram_256x64"] {
   set_clock_uncertainty -hold $::env(CTS_SRAM_HOLD_UNCERTAINTY) [get_pins [get_full_name $memory]/clk]
 }
+
+# F5 lost 12 ps of hold in the same way on a path from tone_data[62], whose
+# only cell is the port buffer, and the ECO could not mend it. The first
+# registers behind the functional inputs take the same uncertainty.
+foreach endpoint [get_fanout -from [get_ports {tone_valid tone_first tone_config tone_data[*] rec_ready}] -endpoints_only -flat] {
+  set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $endpoint]]/CLK]
+  if {[llength $clock_pin] == 1} {
+    set_clock_uncertainty -hold $::env(CTS_SRAM_HOLD_UNCERTAINTY) $clock_pin
+  }
+}
 source $::env(FLOW_DIR)/cts_hold.tcl
 detailed_placement
 check_placement
