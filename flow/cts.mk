@@ -65,12 +65,15 @@ export CTS_SINK_TOLERANCE    = 20
 # inside sign-off's 60 ps. make cts-slew holds every clk and clk_mac pin to
 # it before detailed routing. Inside the stage only the slow and fast
 # corners are loaded, so leaf nets are split against CTS_CLONE_SLEW at the
-# slow corner, where wire-bound nets read 1.15 times their typical slew.
+# slow corner, before the trim and again after it. No pin is faster at SS
+# than at TT, and 2 ps are kept for the legalisation after hold repair. F6
+# split at 46 ps, 1.15 times the target, and left u_decoder.ru_wr_last[7] on
+# a wire-bound net at 40.8 ps at TT, so make cts-slew stopped it.
 export CTS_CLOCK_WIRE_RES     = 0.030
 export CTS_CLOCK_WIRE_CAP     = 0.210
 export CTS_CLOCK_SLEW_TYPICAL = 40
-export CTS_CLONE_SLEW         = 46
-export CTS_CLONE_PASSES       = 4
+export CTS_CLONE_SLEW         = 38
+export CTS_CLONE_PASSES       = 6
 
 # SCAN ORDER AFTER THE TREE
 # A hop whose estimated hold slack falls CTS_SCAN_TOLERANCE ps short costs

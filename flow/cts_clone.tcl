@@ -5,8 +5,9 @@
 # driver moves to a copy of the driver at its centre, fed from the driver's
 # own input net, so that both halves stay at the same level of the tree, and
 # the driver moves to the centre of the half that it keeps. Nets are judged
-# with the fitted clock wire at the slow corner against CTS_CLONE_SLEW, which
-# stands for the tree stage's target at the typical corner (doc/flow.rst).
+# with the fitted clock wire at the slow corner against CTS_CLONE_SLEW. No
+# pin is faster at SS than at TT, so this holds the tree stage's target at
+# TT (doc/flow.rst).
 proc clone_inputs {inst} {
   if {[string match ICG* [[$inst getMaster] getName]]} { return {CLK ENA SE} }
   return {A}
@@ -124,7 +125,9 @@ proc leaf_clock_nets {} {
 }
 
 if {$::env(CTS_CLONE_SLEW) > 0} {
-  set clone_count 0
+  # The step runs before and after the trim, and its clones keep one count.
+  if {![info exists ::clone_count]} { set ::clone_count 0 }
+  set clone_count $::clone_count
   for {set pass 1} {$pass <= $::env(CTS_CLONE_PASSES)} {incr pass} {
     wire_estimate clock
     set slow_nets {}
@@ -152,7 +155,8 @@ if {$::env(CTS_CLONE_SLEW) > 0} {
       puts [format "cts_clone: %s still %.1f ps over %s ps" [$net getName] [net_slew $net] $::env(CTS_CLONE_SLEW)]
     }
   }
-  puts "cts_clone: $clone_count leaf drivers cloned, $left leaf nets still over $::env(CTS_CLONE_SLEW) ps"
+  puts "cts_clone: [expr {$clone_count - $::clone_count}] leaf drivers cloned, $left leaf nets still over $::env(CTS_CLONE_SLEW) ps"
+  set ::clone_count $clone_count
   global_connect
   wire_estimate signal
 }

@@ -13,6 +13,10 @@ source $::env(FLOW_DIR)/cts_split.tcl
 source $::env(FLOW_DIR)/cts_sinks.tcl
 source $::env(FLOW_DIR)/cts_clone.tcl
 source $::env(FLOW_DIR)/cts_skew.tcl
+
+# A trim move can leave a net over the clone limit, since the trim's slew
+# guard reads the signal wire.
+source $::env(FLOW_DIR)/cts_clone.tcl
 source $::env(FLOW_DIR)/scan_order.tcl
 estimate_parasitics -placement
 report_clock_skew -setup -scenes slow -digits 1 >> $::env(REPORTS_DIR)/4_cts_skew_built.rpt
