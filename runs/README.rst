@@ -81,6 +81,11 @@ F5     915a198 (clean     routed,    +33.9      0           -5.2 ps   0 at globa
                           stopped    pre-ECO)               pre-ECO)
 F5b    F5 with the ECO    sign-off   +42.6      0           -1.2 ps   0 at global     0      9,202 (55,119 cells)
        fix of fcbc5db     (FAIL)     (ext.)     (ext.)      (ext.)    route
+F6     d5cdcea (clean     global     +45.6      0           +10.0 ps  0 at global     not    55,269 cells
+       checkout)          route,     (GRT)                  (GRT)     route           run    (global route)
+                          stopped
+                          by make
+                          cts-slew
 =====  ==============  =========  =========  ==========  ========  ==============  =====  =========================
 
 Records: placement.rst (P1 to P3), cts_stock.rst (C0), cts_trunk.rst (C1 to
@@ -88,7 +93,7 @@ C3; C1 and C3 stopped on the hold buffer limit and are in the record
 only), cts_round2.rst (C4 to C8; C5 to C7 are in the record only),
 route.rst (F1 to F5b), stations.rst (C1, S14), cts_round3.rst (T1, T2, C5,
 C7), correlation.rst (attempts on F2's extraction and the split of F3),
-cts_round4.rst (E1, G1 to G7, P4), clock_slew.rst (G8 to G11, S1 to S3).
+cts_round4.rst (E1, G1 to G7, P4), clock_slew.rst (G8 to G11, S1 to S3, F6).
 
 The layout pictures placed.png and routed.png (both F4, fill cells left
 out) are drawn from the databases by scripts/layout_boxes.tcl and

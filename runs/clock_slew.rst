@@ -132,9 +132,9 @@ G9 on, one clone split the decoder net at its gap. G10 and G11 lost 6 to
 rather than the clones. Global route stayed above its 45 ps margin with no
 overflow in every trial.
 
-The committed settings (0.030 kohm/um, 0.210 fF/um, 40 ps at TT, 46 ps at
-SS, ICGx8DC SRAM gates) came from the fit after G11 and go untried into
-F6. Against 40 ps, ``make cts-slew`` on G10's tree lists 50 pins at TT: 5
+The settings that F6 took (0.030 kohm/um, 0.210 fF/um, 40 ps at TT, 46 ps
+at SS, ICGx8DC SRAM gates) came from the fit after G11 and went untried
+into F6. Against 40 ps, ``make cts-slew`` on G10's tree lists 50 pins at TT: 5
 SRAM pins on ICGx5 gates and 45 register pins up to 57 ps
 (u_decoder.n_ltf, u_decoder.thresholds_end, u_sweep.flush), which the
 46 ps clone limit is expected to split.
@@ -185,6 +185,45 @@ at SS. 4_cts_sram_window.rpt lists each SRAM and the stage log prints a
 rules with the clones and ICGx5 gates and ended at pass 7 with 4 of 16
 outside. S3 was run at 4 threads and F5 at 8, so its 5.6 ps less at
 global route is not read as a loss of the rules.
+
+F6: the closure run stopped by the tree check
+---------------------------------------------
+
+F6 is ``make signoff SIGNOFF_ARGS=--record`` from an empty build folder on
+a clean checkout of commit d5cdcea, the settings above with the SRAM pass
+stop and the separate loop index of the station table. Placement ended at
++125.7 ps. The tree stage split ten leaf nets in two passes::
+
+    cts_clone: pass 1, clknet_1_1_0_u_decoder.header_clk (11 sinks, 100.1 ps) split
+    cts_clone: pass 1, clknet_leaf_74_clk_regs (4 sinks, 79.6 ps) split
+    cts_clone: 10 leaf drivers cloned, 0 leaf nets still over 46 ps
+
+and ended at +89.2 ps of setup and +8.1 ps of hold with 1,846 hold cells,
+a spread of 69.5 ps at SS and 46.5 ps at FF, and SRAM offsets of 11.2 to
+19.7 ps at FF. All 16 SRAMs ended up to 8.6 ps late against their target
+at FF and inside their floor at SS, which the passes reported::
+
+    sram_outside_window 16 of 16, passes ended at pass 6, which kept no change
+
+Global route ended at +45.6 ps and +10.0 ps of hold with 214 hold cells
+and no overflow. ``make cts-slew`` then stopped the flow before detailed
+routing, as it should::
+
+    cts_slew: typical (TT), 11451 clk and 57 clk_mac pins, worst 40.8 ps at u_decoder.ru_wr_last[7]$_DFF_P_/CLK, 1 over 40.0 ps
+    cts_slew: FAIL 1 clock pins over 40 ps at the typical corner
+    cts_slew: slow (SS), ... worst 46.1 ps at chain[1].u_ram_p0_h1.u_mem/clk, 33 over 40.0 ps
+    cts_slew: fast (FF), ... worst 39.2 ps at u_decoder.ru_wr_last[7]$_DFF_P_/CLK, 0 over 40.0 ps
+
+The pin sits on a wire-bound net that read 39.2 ps at FF and 40.8 ps at
+TT, so its slow-corner figure was under the 46 ps clone limit, which had
+assumed an SS to TT ratio of 1.15. No pin is faster at SS than at TT, so
+commit d19c7da splits at 38 ps at SS, the target less 2 ps for the
+legalisation after hold repair, and runs the clone step a second time
+after the trim, whose slew guard reads the signal wire. On F5's tree that
+rule made 41 clones in three passes, and left no leaf net over 38 ps at
+SS. A split also lengthens the parent net, which the next pass then
+splits (``clknet_1_0_1_clk_regs`` went to 88.4 ps after pass 1 there).
+The closure run F7 carries it.
 
 Not run
 -------
