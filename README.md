@@ -21,6 +21,16 @@ check passes except the clock-pin slew, 93.4 ps at TT on 10 of 11,492
 clock pins against 60 ps. Our own checks pass except correlation at
 global route. Both misses are listed in signoff/pending (runs/route.rst).
 
+The next closure run F5 (commit 915a198) routed clean, stopped in its ECO,
+and, with the ECO fixed, ended SIGNOFF FAIL on hold at one input port
+path (-1.2 ps at FF), the clock-pin slew (79.6 ps at TT on 4 pins of one
+decoder leaf net) and the hand-off views, which are F4's. The flow has
+since learnt to clone slow leaf drivers against a tree-stage target fitted
+on F5's routed pins, and stops before detailed routing when a pin is over
+it (runs/clock_slew.rst). F6 was stopped there on one pin at 40.8 ps
+against 40 ps, and commit d19c7da tightened the clone limit for the next
+closure run.
+
 ## Targets and results
 
 F4 is the closure run: `make signoff SIGNOFF_ARGS=--record` from an empty
@@ -29,28 +39,27 @@ from synthesis to GDS, the ECO, sign-off and our own checks. Before its
 sign-off step the checkout was fast-forwarded to commit c72ed8f, which
 removes pending rows and adds records and changes no stage that was still
 to run (runs/route.rst). runs/signoff.csv holds its sign-off figures.
-Later commits add the sink moves of the tree stage (G7) and the per-layer
-RC refitted on F3, which no routed run has used yet, the views of F4, and
-records and notes.
+The F5b column is F5 taken on from its routed database with the ECO of
+commit fcbc5db (runs/route.rst).
 
-| Target | Specification | Result | Run |
-|---|---|---|---|
-| clk | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup +50.2 ps at SS, hold +4.9 ps at FF (the ECO had nothing to repair) | F4 sign-off |
-| clk_mac | 400 MHz, asynchronous | met | F4 sign-off |
-| HE-LTF symbol | 2,048 tones in 2,048 cycles | 2,048 cycles | F4 sign-off |
-| Latency, last tone to last record | at most 2,200 clk cycles | 2,132 cycles | F4 sign-off |
-| Placed standard cells | about 50,000 | 50,119 placed at STATIONS = 14 (S14); 55,152 in sign-off's count of F4 | runs/stations.rst, F4 |
-| Die area | 29,413 um2 at most | 29,413 um2 | F4 sign-off |
-| SLVT share | at most 28% of instances | 14.6% of 59,073 standard cells routed | check_cells on F4 |
-| Clock skew within clk | 80 ps | 69.6 ps at SS, 59.3 ps at FF, SRAMs included | make clock-skew on F4 |
-| Clock-pin slew | 60 ps | 93.4 ps at TT on 10 pins (open) | F4 sign-off |
-| SRAM hold at FF | met | worst +12.0 ps on sign-off's FF extraction | make sram-hold on F4 |
-| Power and IR drop | 2% static drop | 57.7 mW on the workload (38.2 mW in the SRAMs), 1.65% (11.5 mV, VSS) | F4 sign-off |
-| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS passed, no net without a wire | F4 sign-off, make check-wires |
-| Mutants, coverage | 26 of 30, 14 of 20 in control; 90% | passed; 100% of lines and branches | F4 sign-off |
-| Correlation at global route | 200 worst endpoints within 25 ps, 95% of nets within 10% | 192 of 200, 53.5% (open) | make check-rc on F4 |
-| Stage margins | never above the extracted WNS before the ECO | met: -1.3, +1.7 and +11.9 ps against +35.9 ps | make stage-margins on F4 |
-| Hand-off views | within 5 ps of flat timing | passed at SS and FF | make check-views on F4 |
+| Target | Specification | F4 (closure run) | F5b | Source |
+|---|---|---|---|---|
+| clk | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup +50.2 ps at SS, hold +4.9 ps at FF | setup +42.6 ps at SS, hold -1.2 ps at FF on tone_data[62] (open) | sign-off |
+| clk_mac | 400 MHz, asynchronous | met | met | sign-off |
+| HE-LTF symbol | 2,048 tones in 2,048 cycles | 2,048 cycles | 2,048 cycles | sign-off |
+| Latency, last tone to last record | at most 2,200 clk cycles | 2,132 cycles | 2,132 cycles | sign-off |
+| Placed standard cells | about 50,000 | 55,152 in sign-off's count (50,119 placed at STATIONS = 14, S14) | 55,119 | sign-off, runs/stations.rst |
+| Die area | 29,413 um2 at most | 29,413 um2 | 29,413 um2 | sign-off |
+| SLVT share | at most 28% of instances | 14.6% of 59,073 standard cells | 14.6% of 59,040 | check_cells |
+| Clock skew within clk | 80 ps | 69.6 ps at SS, 59.3 ps at FF, SRAMs included | 69.0 ps at SS, 59.4 ps at FF | make clock-skew |
+| Clock-pin slew | 60 ps at TT | 93.4 ps on 10 pins (open) | 79.6 ps on 4 pins (open) | sign-off |
+| SRAM hold at FF | met | worst +12.0 ps | worst +12.1 ps | make sram-hold |
+| Power and IR drop | 2% static drop | 57.7 mW (38.2 mW in the SRAMs), 1.65% | 57.7 mW, 0.96% | sign-off |
+| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS passed, no net without a wire | the same | sign-off, make check-wires |
+| Mutants, coverage | 26 of 30, 14 of 20 in control; 90% | passed; 100% of lines and branches | passed | sign-off |
+| Correlation at global route | 200 worst endpoints within 25 ps, 95% of nets within 10% | 192 of 200, 53.5% (open) | 182 of 200, 54.7% (open) | make check-rc |
+| Stage margins | never above the extracted WNS before the ECO | met: -1.3, +1.7, +11.9 ps against +35.9 ps | met: -11.6, -1.6, +13.8 ps against +33.9 ps | make stage-margins |
+| Hand-off views | within 5 ps of flat timing | passed at SS and FF | passed at SS and FF; rebuilt fails, views/ being F4's (open) | make check-views, sign-off |
 
 ## Frozen outline and station count
 
@@ -75,24 +84,37 @@ Closed:
 * Reference model, generated cases, RTL at STATIONS = 14 and the bench with
   coverage and mutants in CI.
 * The flow from synthesis to GDS with stage margins set from F3 and met on
-  F4, the fitted per-layer RC, the clock-tree trim with its slew guard, the
+  F4 and F5b, the fitted per-layer RC, the clock-tree trim with its slew guard, the
   scan_en tree, hold repair with HB cells and extra hold at the SRAM
   inputs, and the ECO stage (Vt swaps for setup, slew and hold, applied to
   a fresh routed database and checked for lost wires).
 * Sign-off in F4: setup, hold, electrical limits, routing, LVS,
   parasitics, DRC, IR drop, clock spread and port skew all pass.
 * F3 repeats bit for bit through global route from a clean checkout.
+* The synthesis warnings on the station table (two processes shared one
+  loop index; fixed in the RTL, design review L7), and the trim's SRAM
+  passes, which now end with a report of each SRAM against its window.
 
 Open (each in signoff/pending):
 
-* Clock-pin slew (93.4 ps at TT on 10 pins) on leaf nets that the tree
-  builder spreads over scattered registers. Three attempts: the trim's
-  slew guard (F4), leaf splitting (G4 to G6, off) and moving the sinks to
-  nearby leaf nets (G7, in the flow, not yet routed). The next closure run
-  needs to route G7's tree.
-* Correlation at global route (192 of 200 and 53.5% in F4). Four attempts
-  are recorded in runs/correlation.rst; the per-layer estimate cannot
-  follow the density-dependent capacitance of the routed block.
+* Clock-pin slew (79.6 ps at TT on 4 pins in F5b, 93.4 ps on 10 in F4).
+  Attempts: the trim's slew guard (F4), leaf splitting (G4 to G6, off),
+  sink moves to nearby leaf nets (G7, routed in F5), and leaf driver
+  clones judged against a tree-stage target fitted on F5's routed pins,
+  with ICGx8DC SRAM gates and a check that stops the flow before detailed
+  routing (runs/clock_slew.rst). F6 was stopped by that check on one pin
+  (40.8 ps against 40 ps), and no run with the tightened clone limit of
+  commit d19c7da has been routed.
+* Hold at FF in F5b, -1.2 ps on the input port path tone_data[62], which
+  the ECO's Vt swaps cannot mend. The registers behind the functional
+  inputs now take extra hold uncertainty in the flow (commit bdd3cac), not
+  yet routed.
+* Hand-off views: views/ holds F4's, so sign-off's rebuilt check fails on
+  any later layout until make update-views takes them from it.
+* Correlation at global route (192 of 200 and 53.5% in F4, 182 and 54.7%
+  in F5b). Four attempts are recorded in runs/correlation.rst; the
+  per-layer estimate cannot follow the density-dependent capacitance of
+  the routed block.
 
 ## Release
 
