@@ -573,6 +573,12 @@ the bench, coverage, mutants and the four-state run were repeated on the
 RTL at 14 (*Verification*, section Results). The routed figures below
 are from F2 at 16, since no run at 14 has been routed yet.
 
+It was reopened a second time for the station table alone, whose two
+accumulate blocks shared one loop index. Two processes then write one
+variable, and Yosys's check reported two drivers on it. The second block
+now has its own index. The bench, coverage, mutants and the four-state run
+passed on the change (*Sounder design review*, finding L7).
+
 =========================================  ============================
 Item                                       Frozen value
 =========================================  ============================

@@ -67,7 +67,10 @@ The outline is fixed at RTL freeze and is sign-off's die-area goal. The
 freeze was reopened once, for the STATIONS default only: 14 contexts place
 50,119 cells against 51,285 at 16, and 14 is nearest the requirement's
 50,000 (runs/stations.rst). The bench, coverage, mutants and the four-state
-run passed again at 14.
+run passed again at 14. It was reopened a second time to give the second
+accumulate block of the station table its own loop index, after the
+synthesis log showed two drivers on the shared one (design review L7).
+The bench, coverage, mutants and the four-state run passed on that change.
 
 | Item | Value |
 |---|---|
