@@ -214,7 +214,7 @@ recomputed and found sound. The fixes are in *Sounder plan* and
        moving their sinks to nearby leaf nets (G7) halved the pins over
        50 ps at the estimate.
      - sign-off clocks check, tree report (runs/cts_round4.rst)
-     - open: F4 93.4 ps at TT on 10 of 11,492 pins; G7 took the pins over 50 ps at the tree stage from 117 to 50 and is in the flow, not yet routed
+     - open: F4 93.4 ps at TT on 10 of 11,492 pins, F5b 79.6 ps on 4 (G7 routed). Leaf driver clones against a tree target fitted on F5 (40 ps at TT) and ICGx8DC SRAM gates; make cts-slew stopped F6 on one pin at 40.8 ps, and the tightened clone limit is not yet routed (runs/clock_slew.rst)
    * - L4
      - The spread within clk was 83.2 ps at SS with the SRAMs, against
        80 ps.
@@ -243,7 +243,7 @@ recomputed and found sound. The fixes are in *Sounder plan* and
        F3 puts the worst endpoints' error in the data part
        (runs/correlation.rst).
      - ``make check-rc`` on sign-off's SS extraction
-     - open: F4 192 of 200 endpoints and 53.5% of nets (runs/correlation.rst)
+     - open: F4 192 of 200 endpoints and 53.5% of nets, F5b with the RC refitted on F3 182 and 54.7% (runs/correlation.rst)
    * - L7
      - The first synthesis check reports 32 lines of "multiple conflicting
        drivers" on ``q [0]`` to ``q [31]`` of the station table (F5). The
@@ -264,3 +264,31 @@ recomputed and found sound. The fixes are in *Sounder plan* and
        PASS over 4,783 clk_mac cycles, 0 problems at the first CHECK.
        ``make synth`` gives 49,962 cells against 49,955 before the change,
        with the same 11,492 flip-flops and 115 clock gates
+   * - L8
+     - The SRAM passes of the trim stopped at their limit of five in every
+       trial of the second round and in F5, and left no record of what
+       they missed.
+     - flow
+     - The passes skip taps over the slew guard's limit, undo a move that
+       brings its SRAM no nearer its window, and end on a stall or a
+       repeat. 4_cts_sram_window.rpt lists each SRAM against its window.
+     - trials S1 to S3 and G11, F6's tree stage (runs/clock_slew.rst)
+     - passed: S3 ended at pass 5 with 4 of 16 SRAMs outside by 2.3 to 8.6 ps at FF, F6 at pass 6 with all 16 outside by up to 8.6 ps, each one reported
+   * - L9
+     - F5's ECO stopped with STA-2204 in its first hold pass, on a short
+       path from an input port, which has no cell to slow.
+     - flow
+     - A path's data part ends at an input port, and a pin without a cell
+       is skipped.
+     - F5b, the ECO on F5's routed database
+     - passed: the ECO ran and slowed two cells; hold at FF went from -5.2 to -2.4 ps on the flow's extraction
+   * - L10
+     - F5b missed hold by 1.2 ps at FF from tone_data[62] to
+       u_ingress.data_pin[62], whose only cell, the port buffer, was
+       already the slowest flavour. Routing took 12 ps of hold off the
+       path after global route.
+     - hold
+     - The 141 registers behind the functional inputs take the SRAM
+       inputs' 23 ps of hold uncertainty in the flow's SDC.
+     - sign-off hold at FF
+     - open: not yet routed
