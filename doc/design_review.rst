@@ -5,8 +5,8 @@ The plan was reviewed before design work by working concrete cases through
 it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. Findings R1 to R12 come from that review and S1 to S4 from a second
-reading of the fixed plan. L1 to L6 come from reading the closure run F3, and L7 from the synthesis log
-of F5. The SRAM access schedule, the 16-bit accumulator
+reading of the fixed plan. L1 to L6 come from reading the closure run F3,
+and L7 to L10 from the closure runs F5 and F6. The SRAM access schedule, the 16-bit accumulator
 range, the 2,048-cycle sweep, the port budgets and the latency were
 recomputed and found sound. The fixes are in *Sounder plan* and
 *Sounder interface*.
