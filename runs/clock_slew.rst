@@ -225,6 +225,45 @@ SS. A split also lengthens the parent net, which the next pass then
 splits (``clknet_1_0_1_clk_regs`` went to 88.4 ps after pass 1 there).
 The closure run F7 carries it.
 
+F7: the closure run with the 38 ps limit
+----------------------------------------
+
+F7 is ``make signoff SIGNOFF_ARGS=--record`` from an empty build folder on
+a clean checkout of commit d19c7da. Its placement is F6's. The first clone
+round split 26 nets and the round after the trim 27 more, and
+``make cts-slew`` passed at every corner::
+
+    cts_slew: typical (TT), 11451 clk and 57 clk_mac pins, worst 35.6 ps at chain[1].u_ram_p0_h1.u_mem/clk, 0 over 40.0 ps
+    cts_slew: slow (SS), ... worst 45.7 ps at chain[1].u_ram_p0_h1.u_mem/clk, 3 over 40.0 ps
+    cts_slew: fast (FF), ... worst 30.8 ps at chain[1].u_ram_p0_h1.u_mem/clk, 0 over 40.0 ps
+
+The balance of the tree suffered. The stage ended at +88.4 ps of setup and
++7.7 ps of hold with 2,752 hold cells (1,846 in F6), a spread of 76.6 ps at
+SS and 53.8 ps at FF, and SRAM offsets from -43.9 to +18.7 ps at FF, with
+all 16 SRAMs outside their window. Global route ended at +45.1 ps and
++10.0 ps with no overflow.
+
+* The round after the trim split 27 nets of the gate tree, whose slow
+  pins were clock-gate inputs. Neither sign-off nor ``make cts-slew``
+  reads those pins, and a split there shifts whole gated branches after
+  the trim has balanced them.
+* The trim's slew guard reads every pin in the signal-wire estimate
+  against 50 ps at SS. The ICGx8DC's clock input is larger than the
+  ICGx3's, so moving an SRAM gate onto a tap now takes the tap over the
+  guard, and 12 to 15 SRAM moves a pass went back. The floor then held the
+  SRAMs at the latest register less 66 ps, and the latest register had
+  moved out to 483 ps.
+
+G12 (branch clone-register-pins, F7's placement, 4 threads) judges clones
+on register and SRAM pins only. It made 18 clones before the trim and
+none after, and passed ``make cts-slew`` (35.7 ps at TT), but its spread
+rose to 93.2 ps at SS and 65.8 ps at FF, with SRAM offsets of -35.8 to
++2.6 ps and 2,945 hold cells. Global route read +49.3 ps. Its SRAM pass
+moved none of the 16 SRAMs (15 moved back for slew), which points at the
+slew guard rather than at the clones. G13 reads the guard, like the
+clones, on register pins in the clock-wire estimate against the clone
+limit.
+
 Not run
 -------
 
