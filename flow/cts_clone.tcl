@@ -110,6 +110,20 @@ proc clone_leaf {net index} {
   return 1
 }
 
+# Worst slew over the register and SRAM clock pins of a net, which are what
+# sign-off and make cts-slew read. Clock gates and dummy loads are left out,
+# since splitting a net of the gate tree shifts whole gated branches.
+proc register_slew {net} {
+  set worst 0.0
+  foreach iterm [clock_sinks $net] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match BUF* $master] || [string match ICG* $master] || [dummy_load $iterm]} continue
+    set slew [get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+    if {[string is double -strict $slew]} { set worst [expr {max($worst, $slew)}] }
+  }
+  return $worst
+}
+
 # Leaf nets of both clocks, below buffers and clock gates alike.
 proc leaf_clock_nets {} {
   set nets {}
@@ -132,7 +146,7 @@ if {$::env(CTS_CLONE_SLEW) > 0} {
     wire_estimate clock
     set slow_nets {}
     foreach net [leaf_clock_nets] {
-      set slew [net_slew $net]
+      set slew [register_slew $net]
       if {$slew > $::env(CTS_CLONE_SLEW)} { lappend slow_nets [list $net $slew] }
     }
     set split 0
@@ -150,9 +164,9 @@ if {$::env(CTS_CLONE_SLEW) > 0} {
   wire_estimate clock
   set left 0
   foreach net [leaf_clock_nets] {
-    if {[net_slew $net] > $::env(CTS_CLONE_SLEW)} {
+    if {[register_slew $net] > $::env(CTS_CLONE_SLEW)} {
       incr left
-      puts [format "cts_clone: %s still %.1f ps over %s ps" [$net getName] [net_slew $net] $::env(CTS_CLONE_SLEW)]
+      puts [format "cts_clone: %s still %.1f ps over %s ps" [$net getName] [register_slew $net] $::env(CTS_CLONE_SLEW)]
     }
   }
   puts "cts_clone: [expr {$clone_count - $::clone_count}] leaf drivers cloned, $left leaf nets still over $::env(CTS_CLONE_SLEW) ps"
