@@ -42,9 +42,10 @@ export CTS_SRAM_TAP_DISTANCE = 100
 export CTS_SRAM_PASSES       = 8
 export CTS_TAP_WIRE_SLOW     = 0.31
 export CTS_TAP_WIRE_FAST     = 0.19
-# A move that leaves a pin of its new net over CTS_CLOCK_SLEW ps at the
-# placement estimate goes back. The estimate read 158 ps where the routed
-# block read 111 ps at SS (run F3), against sign-off's 60 ps.
+# A trim move that takes a register or SRAM pin of its new net over
+# CTS_CLONE_SLEW in the clock-wire estimate goes back. The sink moves of
+# flow/cts_sinks.tcl still judge every pin against CTS_CLOCK_SLEW in the
+# signal-wire estimate.
 export CTS_CLOCK_SLEW        = 50
 # Splitting the long leaf nets chained buffers on scattered registers and
 # spread the tree to 219 ps (runs/cts_round4.rst), so it is off.

@@ -175,9 +175,11 @@ proc remove_idle_buffers {net} {
 
 # SLEW GUARD
 # A move hangs its group on a net that may already be long, so every net
-# that took a group is timed again, and the last groups moved onto a net
-# whose worst pin is over CTS_CLOCK_SLEW ps go back, one at a time
-# (net_slew in flow/cts_split.tcl). A judge, where given, returns the kept
+# that took a group is timed again in the clock-wire estimate, and the last
+# groups moved onto a net whose register or SRAM pins are over
+# CTS_CLONE_SLEW go back, one at a time (register_slew in
+# flow/cts_clone.tcl). The arrival search runs again afterwards, since the
+# estimate leaves the arrivals invalid. A judge, where given, returns the kept
 # moves that go back as well.
 proc apply_moves {moves {judge ""}} {
   set applied {}
@@ -188,20 +190,22 @@ proc apply_moves {moves {judge ""}} {
     lappend applied [list $group [[group_input $group] getNet] $net]
     move_group $group $net
   }
-  estimate_parasitics -placement
+  wire_estimate clock
   set reverted 0
   set kept {}
   foreach move [lreverse $applied] {
     lassign $move group old net
-    if {[net_slew $net] <= $::env(CTS_CLOCK_SLEW)} {
+    if {[register_slew $net] <= $::env(CTS_CLONE_SLEW)} {
       lappend kept $move
       continue
     }
     move_group $group $old
-    estimate_parasitics -placement
+    wire_estimate clock
     dict set ::rejected_taps [list $group $net] 1
     incr reverted
   }
+  wire_estimate signal
+  ::clock_arrival::latencies
   set judged 0
   if {$judge ne "" && [llength $kept] > 0} {
     foreach move [{*}$judge $kept] {
@@ -380,9 +384,12 @@ for {set pass 1} {$pass <= $::env(CTS_SRAM_PASSES)} {incr pass} {
   set windows [sram_windows]
   set taps [clock_taps]
   set full {}
+  wire_estimate clock
   dict for {net tap} $taps {
-    if {[net_slew $net] > $::env(CTS_CLOCK_SLEW)} { dict set full $net 1 }
+    if {[register_slew $net] > $::env(CTS_CLONE_SLEW)} { dict set full $net 1 }
   }
+  wire_estimate signal
+  ::clock_arrival::latencies
   set moves {}
   set delays {}
   set ::sram_trials {}
@@ -407,7 +414,7 @@ for {set pass 1} {$pass <= $::env(CTS_SRAM_PASSES)} {incr pass} {
     set ending "pass $pass, with every SRAM inside"
     break
   }
-  puts "cts_skew: SRAM pass $pass, [dict size $full] of [dict size $taps] taps over $::env(CTS_CLOCK_SLEW) ps left out"
+  puts "cts_skew: SRAM pass $pass, [dict size $full] of [dict size $taps] taps over $::env(CTS_CLONE_SLEW) ps left out"
 
   lassign [apply_moves $moves sram_no_gain] moved reverted judged
   set buffers {}
