@@ -86,6 +86,12 @@ F6     d5cdcea (clean     global     +45.6      0           +10.0 ps  0 at globa
                           stopped
                           by make
                           cts-slew
+F7     d19c7da (clean     detailed   +45.1      0           +10.0 ps  0 at global     not    56,324 cells
+       checkout)          route      (GRT)                  (GRT)     route           read   (global route)
+G12,   branches on        own CTS    +49.3,     0           +10.0,    0 at global     not    not read
+G13    F7's placement     stage,     +60.3                  +6.5 ps   route           run
+                          global     (GRT)                  (GRT)
+                          route
 =====  ==============  =========  =========  ==========  ========  ==============  =====  =========================
 
 Records: placement.rst (P1 to P3), cts_stock.rst (C0), cts_trunk.rst (C1 to
@@ -93,7 +99,7 @@ C3; C1 and C3 stopped on the hold buffer limit and are in the record
 only), cts_round2.rst (C4 to C8; C5 to C7 are in the record only),
 route.rst (F1 to F5b), stations.rst (C1, S14), cts_round3.rst (T1, T2, C5,
 C7), correlation.rst (attempts on F2's extraction and the split of F3),
-cts_round4.rst (E1, G1 to G7, P4), clock_slew.rst (G8 to G11, S1 to S3, F6).
+cts_round4.rst (E1, G1 to G7, P4), clock_slew.rst (G8 to G13, S1 to S3, F6, F7's tree).
 
 The layout pictures placed.png and routed.png (both F4, fill cells left
 out) are drawn from the databases by scripts/layout_boxes.tcl and

@@ -261,8 +261,28 @@ rose to 93.2 ps at SS and 65.8 ps at FF, with SRAM offsets of -35.8 to
 +2.6 ps and 2,945 hold cells. Global route read +49.3 ps. Its SRAM pass
 moved none of the 16 SRAMs (15 moved back for slew), which points at the
 slew guard rather than at the clones. G13 reads the guard, like the
-clones, on register pins in the clock-wire estimate against the clone
-limit.
+clones, on register and SRAM pins in the clock-wire estimate against the
+clone limit, and searches the clock arrivals again after each such
+estimate (its first try stopped on a missing arrival).
+
+=====  ==========================  ======  =====  ======  ===========  ==============  ==========  ==========
+Run    Change                      Clones  Hold   Hold    Spread SS,   make cts-slew   SRAM        Global
+                                           (ps)   cells   FF (ps)      at TT           offset FF   route WNS,
+                                                                                       (ps)        hold (ps)
+=====  ==========================  ======  =====  ======  ===========  ==============  ==========  ==========
+F6     46 ps at SS                 10      +8.1   1,846   69.5, 46.5   40.8 ps (fail)  +11.2,      +45.6,
+                                                                                       +19.7       +10.0
+F7     38 ps, every sink, twice    53      +7.7   2,752   76.6, 53.8   35.6 ps         -43.9,      +45.1,
+                                                                                       +18.7       +10.0
+G12    38 ps, register pins        18      +7.7   2,945   93.2, 65.8   35.7 ps         -35.8,      +49.3,
+                                                                                       +2.6        +10.0
+G13    G12 with the guard on       18      +6.9   2,153   63.8, 44.0   36.0 ps         +11.5,      +60.3,
+       register pins                                                                   +21.7       +6.5
+=====  ==========================  ======  =====  ======  ===========  ==============  ==========  ==========
+
+G13's rules are in commits 6940fd8 and e9ae400 and have not been routed.
+Its global route left hold at +6.5 ps, under the stage's 10 ps margin,
+after 186 hold cells, which was not read further.
 
 Not run
 -------
