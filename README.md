@@ -28,8 +28,10 @@ decoder leaf net) and the hand-off views, which are F4's. The flow has
 since learnt to clone slow leaf drivers against a tree-stage target fitted
 on F5's routed pins, and stops before detailed routing when a pin is over
 it (runs/clock_slew.rst). F6 was stopped there on one pin at 40.8 ps
-against 40 ps, and commit d19c7da tightened the clone limit for the next
-closure run.
+against 40 ps. F7 (commit d19c7da, a tighter clone limit) passed that
+check at 35.6 ps, with its tree spread to 76.6 ps at SS. Commits 6940fd8
+and e9ae400 keep the clones and the trim's slew guard to register and SRAM
+pins, which gave 63.8 ps in trial G13, and no routed run has them yet.
 
 ## Targets and results
 
@@ -106,8 +108,8 @@ Open (each in signoff/pending):
   clones judged against a tree-stage target fitted on F5's routed pins,
   with ICGx8DC SRAM gates and a check that stops the flow before detailed
   routing (runs/clock_slew.rst). F6 was stopped by that check on one pin
-  (40.8 ps against 40 ps), and no run with the tightened clone limit of
-  commit d19c7da has been routed.
+  (40.8 ps against 40 ps). F7 passed it, and G13's rules for the clones
+  and the trim's guard (commit e9ae400) have not been routed.
 * Hold at FF in F5b, -1.2 ps on the input port path tone_data[62], which
   the ECO's Vt swaps cannot mend. The registers behind the functional
   inputs now take extra hold uncertainty in the flow (commit bdd3cac), not
