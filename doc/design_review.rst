@@ -214,7 +214,7 @@ recomputed and found sound. The fixes are in *Sounder plan* and
        moving their sinks to nearby leaf nets (G7) halved the pins over
        50 ps at the estimate.
      - sign-off clocks check, tree report (runs/cts_round4.rst)
-     - open: F4 93.4 ps at TT on 10 of 11,492 pins, F5b 79.6 ps on 4 (G7 routed). Leaf driver clones against a tree target fitted on F5 (40 ps at TT) and ICGx8DC SRAM gates; make cts-slew stopped F6 on one pin at 40.8 ps, and the tightened clone limit is not yet routed (runs/clock_slew.rst)
+     - passed: F7 sign-off 45.3 ps at TT, 0 of 11,492 pins over (F4 93.4 ps on 10, F5b 79.6 ps on 4), with leaf driver clones against a tree target fitted on F5 and make cts-slew before detailed routing (runs/clock_slew.rst)
    * - L4
      - The spread within clk was 83.2 ps at SS with the SRAMs, against
        80 ps.
@@ -223,7 +223,7 @@ recomputed and found sound. The fixes are in *Sounder plan* and
        earlier than the latest register less 66 ps, 14 ps for routing
        (*Sounder plan*, Clock tree).
      - ``make clock-skew`` on sign-off's extraction
-     - passed: F4 69.6 ps at SS and 59.3 ps at FF over every clk sink with the SRAMs (59.1 and 41.6 ps without them)
+     - open: F7 83.6 ps at SS and 57.4 ps at FF with the SRAMs (F4 69.6 and 59.3 ps, F5b 69.0 and 59.4 ps); the clones and the trim's guard in F7 unbalanced the tree, and the register-pin rules of G13 (63.8 ps at the tree stage) are not yet routed
    * - L5
      - The stage-margin check compared each stage with the WNS after the
        ECO, so it passed global route in F3 although extraction before the
@@ -291,4 +291,4 @@ recomputed and found sound. The fixes are in *Sounder plan* and
      - The 141 registers behind the functional inputs take the SRAM
        inputs' 23 ps of hold uncertainty in the flow's SDC.
      - sign-off hold at FF
-     - open: not yet routed
+     - passed: F7 sign-off hold +3.7 ps at FF in both modes

@@ -50,14 +50,15 @@ C7     1fb4fa8         own CTS    +38.3      0           +9.0 ps   0 at global  
                        route      route)
 F3     1fb4fa8         sign-off   +20.5      0           -3.2 ps   0 at global     0      9,100
        (clean          (FAIL)     (ext.,     (ext.)      (ext.)    route
-       checkout)                  after ECO)
+       checkout)                  after
+                                  ECO)
 E1     8b045bb on      ECO only   +6.8       0           +0.3 ps   not run         not    not read
-       F3's routed                (flow ext.)            (flow              run
-       database                                          ext.)
+       F3's routed                (flow                  (flow              run
+       database                   ext.)                  ext.)
 G1,    working tree    own CTS    +91.2      0           +10.0 ps  0 at global     not    58,221 cells (G1)
 G2     before          stage,     (+56.9,                (global   route           run
-       1192577         global     +47.6 GRT)             route)
-                       route
+       1192577         global     +47.6                  route)
+                       route      GRT)
 G3     as G1, from     own CTS    +95.4      0           +7.8 ps   not read        not    58,172 cells
        global          stage,     (+49.5                                           run
        placement       global     GRT)
@@ -72,39 +73,44 @@ G7     working tree    own CTS    +95.3      0           +10.0 ps  0 at global  
 F4     1192577         sign-off   +50.2      0           +4.9 ps   0 at global     0      9,203 (55,152 cells)
        (clean          (OPEN)     (ext.)     (ext.)      (ext.)    route
        checkout)
-G8 to  working tree on   own CTS    +89.3 to   0           +9.9 to   0 at global     not    54,920 to 54,971 cells
-G11    F5's placement     stage,     +90.4                  +10.0 ps  route           run    (no taps)
-                          global     (+51.0 to              (global
-                          route      +62.4 GRT)             route)
-F5     915a198 (clean     routed,    +33.9      0           -5.2 ps   0 at global     0      9,202 (55,119 cells)
-       checkout)          ECO        (ext.,                 (ext.,    route
-                          stopped    pre-ECO)               pre-ECO)
-F5b    F5 with the ECO    sign-off   +42.6      0           -1.2 ps   0 at global     0      9,202 (55,119 cells)
-       fix of fcbc5db     (FAIL)     (ext.)     (ext.)      (ext.)    route
-F6     d5cdcea (clean     global     +45.6      0           +10.0 ps  0 at global     not    55,269 cells
-       checkout)          route,     (GRT)                  (GRT)     route           run    (global route)
-                          stopped
-                          by make
-                          cts-slew
-F7     d19c7da (clean     detailed   +45.1      0           +10.0 ps  0 at global     not    56,324 cells
-       checkout)          route      (GRT)                  (GRT)     route           read   (global route)
-G12,   branches on        own CTS    +49.3,     0           +10.0,    0 at global     not    not read
-G13    F7's placement     stage,     +60.3                  +6.5 ps   route           run
-                          global     (GRT)                  (GRT)
-                          route
+G8 to  trials on F5's  own CTS    +89.3 to   0           +9.9 to   0 at global     not    54,920 to 54,971 cells
+G11    placement       stage,     +90.4                  +10.0 ps  route           run    (no taps)
+                       global     (+51.0 to              (global
+                       route      +62.4                  route)
+                                  GRT)
+F5     915a198 (clean  routed,    +33.9      0           -5.2 ps   0 at global     0      9,202 (55,119 cells)
+       checkout)       ECO        (ext.,                 (ext.,    route
+                       stopped    pre-ECO)               pre-ECO)
+F5b    F5 with the     sign-off   +42.6      0           -1.2 ps   0 at global     0      9,202 (55,119 cells)
+       ECO of fcbc5db  (FAIL)     (ext.)     (ext.)      (ext.)    route
+F6     d5cdcea (clean  global     +45.6      0           +10.0 ps  0 at global     not    55,269 cells
+       checkout)       route,     (GRT)                  (GRT)     route           run    (global route)
+                       stopped
+                       by make
+                       cts-slew
+F7     d19c7da (clean  sign-off   +32.2      0           +3.7 ps   0 at global     0      9,346 (56,324 cells)
+       checkout;       (PASS      (ext.)     (ext.)      (ext.)    route
+       sign-off again  after
+       with the views  ed17212)
+       and pending
+       of ed17212
+G12,   branches on     own CTS    +49.3,     0           +10.0,    0 at global     not    not read
+G13    F7's placement  stage,     +60.3                  +6.5 ps   route           run
+                       global     (GRT)                  (GRT)
+                       route
 =====  ==============  =========  =========  ==========  ========  ==============  =====  =========================
 
 Records: placement.rst (P1 to P3), cts_stock.rst (C0), cts_trunk.rst (C1 to
 C3; C1 and C3 stopped on the hold buffer limit and are in the record
 only), cts_round2.rst (C4 to C8; C5 to C7 are in the record only),
-route.rst (F1 to F5b), stations.rst (C1, S14), cts_round3.rst (T1, T2, C5,
+route.rst (F1 to F5b, F7), stations.rst (C1, S14), cts_round3.rst (T1, T2, C5,
 C7), correlation.rst (attempts on F2's extraction and the split of F3),
 cts_round4.rst (E1, G1 to G7, P4), clock_slew.rst (G8 to G13, S1 to S3, F6, F7's tree).
 
-The layout pictures placed.png and routed.png (both F4, fill cells left
+The layout pictures placed.png and routed.png (both F7, fill cells left
 out) are drawn from the databases by scripts/layout_boxes.tcl and
 scripts/layout_picture.py (cells coloured by unit, where the flattened
 netlist keeps the unit in the name; SRAMs black, taps light grey, unnamed
 cells mid grey). routed_wires.png is the final report's routing image of
-F4, written by OpenROAD in the flow's final step and reduced to 1,600
+F7, written by OpenROAD in the flow's final step and reduced to 1,600
 pixels and 64 colours with ImageMagick.

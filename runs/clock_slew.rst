@@ -284,10 +284,36 @@ G13's rules are in commits 6940fd8 and e9ae400 and have not been routed.
 Its global route left hold at +6.5 ps, under the stage's 10 ps margin,
 after 186 hold cells, which was not read further.
 
+Before and after
+----------------
+
+Slew at TT of the pins that failed before, on F5's routed block (the
+flow's extraction) and on F7's (sign-off's TT extraction), from ``make
+clock-slew-table``:
+
+===========================================  ============  ============  ===============================
+Pin                                          F5            F7            Net in F7
+===========================================  ============  ============  ===============================
+u_decoder.units_end[4]                       85.0 ps       14.8 ps       clknet_1_0_0_u_decoder.header_clk
+u_decoder.stations[0]                        84.9 ps       11.9 ps       cts_clone_net_25
+u_decoder.stations[1]                        84.5 ps       12.8 ps       cts_clone_net_24
+u_decoder.stations[3]                        84.4 ps       11.9 ps       cts_clone_net_25
+chain[1].u_group_sum.sum_i[0] (F4's worst)   35.0 ps       12.7 ps       cts_clone_net_8
+chain[3].u_ram_p1_h0.u_mem/clk (SRAM)        65.9 ps       26.2 ps       its ICGx8DC gate
+===========================================  ============  ============  ===============================
+
+F7's worst pin is ``u_ru_map.entry[7].last[2]`` at 45.3 ps (27.3 ps in
+F5), one of the short nets that route on M2 and M3 and that the estimate
+reads low. Sign-off read the same 45.3 ps and passed the clocks check at
+every corner and mode. In the signal-wire estimate, F7's tree-stage
+database read 41.2 ps at TT and 50.3 ps at SS at worst, on
+``chain[1].u_ram_p0_h1.u_mem/clk``.
+
 Not run
 -------
 
-* No trial was routed in detail. F6 is the first routed run with clones.
+* No trial was routed in detail. F7 is the first routed run with clones,
+  and G13's rules have not been routed.
 * Sign-off's own extraction of F5 read 79.6 ps where the flow's read
   85.0 ps on the worst pin. The fit uses the flow's extraction.
 * The SS to TT ratio of 1.15 was read on the decoder net only. Nets bound

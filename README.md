@@ -11,57 +11,49 @@ with sixteen 256x64 SRAMs and about 50,000 placed standard cells, in a long
 strip between the receive FFT (north) and the MAC's trigger scheduler
 (south).
 
-![Routed layout, cells coloured by unit](runs/routed.png)
+![Routed layout of F7, cells coloured by unit](runs/routed.png)
 
-The design is not signed off. The closure run F4, started from an empty
-build folder on a clean checkout of commit 1192577, routes to GDS with no
-routing violations, meets setup (+50.2 ps at SS) and hold (+4.9 ps at FF)
-in both modes at SS, TT and FF, and ends SIGNOFF OPEN: every sign-off
-check passes except the clock-pin slew, 93.4 ps at TT on 10 of 11,492
-clock pins against 60 ps. Our own checks pass except correlation at
-global route. Both misses are listed in signoff/pending (runs/route.rst).
+Sign-off passes on the layout of F7, and one of our own checks does not,
+so the design is not yet signed off as a whole. F7 is `make signoff
+SIGNOFF_ARGS=--record` from an empty build folder on a clean checkout of
+commit d19c7da. It routes to GDS with no routing violations and passes the
+clock-pin slew for the first time (45.3 ps at TT against 60 ps), with the
+flow's leaf driver clones and the tree-stage slew check (runs/clock_slew.rst).
+Its own sign-off step failed only on views/, which still held F4's, and on
+a pending row that its pass had made stale. With the views, pending list
+and scan-flush model of commit ed17212 copied into its checkout, sign-off
+on F7's build ends SIGNOFF PASS (28 passed). Our own checks pass except
+the clock spread within clk (83.6 ps at SS against 80 ps) and correlation
+at global route, both in signoff/pending (runs/route.rst).
 
-The next closure run F5 (commit 915a198) routed clean, stopped in its ECO,
-and, with the ECO fixed, ended SIGNOFF FAIL on hold at one input port
-path (-1.2 ps at FF), the clock-pin slew (79.6 ps at TT on 4 pins of one
-decoder leaf net) and the hand-off views, which are F4's. The flow has
-since learnt to clone slow leaf drivers against a tree-stage target fitted
-on F5's routed pins, and stops before detailed routing when a pin is over
-it (runs/clock_slew.rst). F6 was stopped there on one pin at 40.8 ps
-against 40 ps. F7 (commit d19c7da, a tighter clone limit) passed that
-check at 35.6 ps, with its tree spread to 76.6 ps at SS. Commits 6940fd8
-and e9ae400 keep the clones and the trim's slew guard to register and SRAM
-pins, which gave 63.8 ps in trial G13, and no routed run has them yet.
+Commits 6940fd8 and e9ae400 change the tree stage to remove the spread
+miss (63.8 ps at the tree stage in trial G13), so main no longer rebuilds
+F7's layout, and no routed run has those changes yet.
 
 ## Targets and results
 
-F4 is the closure run: `make signoff SIGNOFF_ARGS=--record` from an empty
-build folder on a clean checkout of commit 1192577, which runs every stage
-from synthesis to GDS, the ECO, sign-off and our own checks. Before its
-sign-off step the checkout was fast-forwarded to commit c72ed8f, which
-removes pending rows and adds records and changes no stage that was still
-to run (runs/route.rst). runs/signoff.csv holds its sign-off figures.
-The F5b column is F5 taken on from its routed database with the ECO of
-commit fcbc5db (runs/route.rst).
+F7 is the closure run described above; runs/signoff.csv holds the
+figures that its passing sign-off recorded. F4 is the previous closure run
+(clean checkout of 1192577, SIGNOFF OPEN on the clock-pin slew).
 
-| Target | Specification | F4 (closure run) | F5b | Source |
+| Target | Specification | F7 | F4 | Source |
 |---|---|---|---|---|
-| clk | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup +50.2 ps at SS, hold +4.9 ps at FF | setup +42.6 ps at SS, hold -1.2 ps at FF on tone_data[62] (open) | sign-off |
+| clk | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup +32.2 ps at SS, hold +3.7 ps at FF | setup +50.2 ps, hold +4.9 ps | sign-off |
 | clk_mac | 400 MHz, asynchronous | met | met | sign-off |
 | HE-LTF symbol | 2,048 tones in 2,048 cycles | 2,048 cycles | 2,048 cycles | sign-off |
 | Latency, last tone to last record | at most 2,200 clk cycles | 2,132 cycles | 2,132 cycles | sign-off |
-| Placed standard cells | about 50,000 | 55,152 in sign-off's count (50,119 placed at STATIONS = 14, S14) | 55,119 | sign-off, runs/stations.rst |
+| Placed standard cells | about 50,000 | 56,324 in sign-off's count (50,119 placed at STATIONS = 14, S14) | 55,152 | sign-off, runs/stations.rst |
 | Die area | 29,413 um2 at most | 29,413 um2 | 29,413 um2 | sign-off |
-| SLVT share | at most 28% of instances | 14.6% of 59,073 standard cells | 14.6% of 59,040 | check_cells |
-| Clock skew within clk | 80 ps | 69.6 ps at SS, 59.3 ps at FF, SRAMs included | 69.0 ps at SS, 59.4 ps at FF | make clock-skew |
-| Clock-pin slew | 60 ps at TT | 93.4 ps on 10 pins (open) | 79.6 ps on 4 pins (open) | sign-off |
-| SRAM hold at FF | met | worst +12.0 ps | worst +12.1 ps | make sram-hold |
-| Power and IR drop | 2% static drop | 57.7 mW (38.2 mW in the SRAMs), 1.65% | 57.7 mW, 0.96% | sign-off |
+| SLVT share | at most 28% of instances | 12.7% | 14.6% | check_cells |
+| Clock-pin slew | 60 ps at TT | 45.3 ps, 0 pins over | 93.4 ps, 10 pins over | sign-off |
+| Clock skew within clk | 80 ps | 83.6 ps at SS (open), 57.4 ps at FF, SRAMs included | 69.6 ps, 59.3 ps | make clock-skew |
+| SRAM hold at FF | met | worst +15.6 ps | worst +12.0 ps | make sram-hold |
+| Power and IR drop | 2% static drop | 58.9 mW on the workload, 1.10% | 57.7 mW, 1.65% | sign-off |
 | Routing, DRC, LVS | clean | 0 router violations, DRC and LVS passed, no net without a wire | the same | sign-off, make check-wires |
 | Mutants, coverage | 26 of 30, 14 of 20 in control; 90% | passed; 100% of lines and branches | passed | sign-off |
-| Correlation at global route | 200 worst endpoints within 25 ps, 95% of nets within 10% | 192 of 200, 53.5% (open) | 182 of 200, 54.7% (open) | make check-rc |
-| Stage margins | never above the extracted WNS before the ECO | met: -1.3, +1.7, +11.9 ps against +35.9 ps | met: -11.6, -1.6, +13.8 ps against +33.9 ps | make stage-margins |
-| Hand-off views | within 5 ps of flat timing | passed at SS and FF | passed at SS and FF; rebuilt fails, views/ being F4's (open) | make check-views, sign-off |
+| Correlation at global route | 200 worst endpoints within 25 ps, 95% of nets within 10% | 183 of 200, 55.8% (open) | 192 of 200, 53.5% (open) | make check-rc |
+| Stage margins | never above the extracted WNS before the ECO | met: -9.3, -1.6, +0.1 ps against +12.7 ps | met: -1.3, +1.7, +11.9 ps against +35.9 ps | make stage-margins |
+| Hand-off views | within 5 ps of flat timing; equal to a rebuild | passed; views/ from F7, rebuilt passed | passed at SS and FF | make check-views, sign-off |
 
 ## Frozen outline and station count
 
@@ -79,7 +71,7 @@ The bench, coverage, mutants and the four-state run passed on that change.
 | Die | 409.536 x 71.82 um, 29,413 um2 |
 | Core | 405.216 x 67.5 um, 27,352 um2 |
 | Utilization as defined (scan-netlist cells over free rows) | 51.1% at the floorplan (S14), 52.6% placed |
-| utilisation_pct (sign-off, macros counted) | 71.5% at the floorplan (S14), 75.1% routed (F4) |
+| utilisation_pct (sign-off, macros counted) | 71.5% at the floorplan (S14), 75.7% routed (F7) |
 
 ## Status
 
@@ -89,12 +81,13 @@ Closed:
 * Reference model, generated cases, RTL at STATIONS = 14 and the bench with
   coverage and mutants in CI.
 * The flow from synthesis to GDS with stage margins set from F3 and met on
-  F4 and F5b, the fitted per-layer RC, the clock-tree trim with its slew guard, the
-  scan_en tree, hold repair with HB cells and extra hold at the SRAM
+  F4, F5b and F7, the fitted per-layer RC, the clock-tree trim, leaf
+  driver clones against a tree-stage slew target checked before detailed
+  routing, the scan_en tree, hold repair with HB cells and extra hold at the SRAM
   inputs, and the ECO stage (Vt swaps for setup, slew and hold, applied to
   a fresh routed database and checked for lost wires).
-* Sign-off in F4: setup, hold, electrical limits, routing, LVS,
-  parasitics, DRC, IR drop, clock spread and port skew all pass.
+* Sign-off on F7's layout: SIGNOFF PASS, every check in both modes at SS,
+  TT and FF (runs/route.rst, section F7).
 * F3 repeats bit for bit through global route from a clean checkout.
 * The synthesis warnings on the station table (two processes shared one
   loop index; fixed in the RTL, design review L7), and the trim's SRAM
@@ -102,36 +95,29 @@ Closed:
 
 Open (each in signoff/pending):
 
-* Clock-pin slew (79.6 ps at TT on 4 pins in F5b, 93.4 ps on 10 in F4).
-  Attempts: the trim's slew guard (F4), leaf splitting (G4 to G6, off),
-  sink moves to nearby leaf nets (G7, routed in F5), and leaf driver
-  clones judged against a tree-stage target fitted on F5's routed pins,
-  with ICGx8DC SRAM gates and a check that stops the flow before detailed
-  routing (runs/clock_slew.rst). F6 was stopped by that check on one pin
-  (40.8 ps against 40 ps). F7 passed it, and G13's rules for the clones
-  and the trim's guard (commit e9ae400) have not been routed.
-* Hold at FF in F5b, -1.2 ps on the input port path tone_data[62], which
-  the ECO's Vt swaps cannot mend. The registers behind the functional
-  inputs now take extra hold uncertainty in the flow (commit bdd3cac), not
-  yet routed.
-* Hand-off views: views/ holds F4's, so sign-off's rebuilt check fails on
-  any later layout until make update-views takes them from it.
-* Correlation at global route (192 of 200 and 53.5% in F4, 182 and 54.7%
-  in F5b). Four attempts are recorded in runs/correlation.rst; the
+* Clock spread within clk, 83.6 ps at SS in F7 against 80 ps. The clones
+  after the trim split nets of the gate tree, and the trim's slew guard
+  sent the SRAM moves back. Commits 6940fd8 and e9ae400 keep both to
+  register and SRAM pins (G13: 63.8 ps at SS and 44.0 ps at FF at the
+  tree stage); the next closure run must route them.
+* Correlation at global route (183 of 200 and 55.8% in F7, 192 and 53.5%
+  in F4). Four attempts are recorded in runs/correlation.rst; the
   per-layer estimate cannot follow the density-dependent capacitance of
   the routed block.
 
+Closed since F4: the clock-pin slew (F7 sign-off), hold at FF on the input
+port paths (F7 +3.7 ps), the ECO's hold pass on input-port paths, the scan
+flush of the ICGx8DC SRAM gates, and the hand-off views taken from F7.
+
 ## Release
 
-Release 1.0 is not made, because no run has ended SIGNOFF PASS. views/
-holds the LEF and the Liberty at SS, TT and FF from F4, and
-signoff/sounder.toml compares them with a rebuild (`[[rebuilt]]`).
-`signoff run signoff/sounder.toml --release` on F4's build at commit
-e7aba5a ends SIGNOFF FAIL on the clock-pin slew alone: 29 checks pass,
-the rebuilt views and the record of runs/signoff.csv among them
-(runs/route.rst). No release commit is named and no second clean rebuild
-has been run. The command that rebuilds any commit from a clean checkout
-is `make signoff SIGNOFF_ARGS=--record`.
+Release 1.0 is not made. Sign-off passes on F7's layout, but our own
+clock-spread check does not, and main's tree stage has moved on from F7's
+flow. views/ holds the LEF and the Liberty at SS, TT and FF from F7, and
+signoff/sounder.toml compares them with a rebuild (`[[rebuilt]]`). No
+`signoff run --release` has been run on F7 and no second clean rebuild has
+been made. The command that rebuilds any commit from a clean checkout is
+`make signoff SIGNOFF_ARGS=--record`.
 
 ## Use
 
