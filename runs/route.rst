@@ -431,9 +431,13 @@ build::
     SIGNOFF PASS sounder: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
 
 The lock check had nothing to compare in that folder, and runs/signoff.csv
-holds the figures that this run recorded. Our own checks then passed
-except clock_skew and correlation, both listed in signoff/pending. The
-scan flush passed on F7's final netlist (8 chains, 1,834 shift cycles).
+holds the figures that this run recorded. Our own checks then ended with
+19 passed, 2 open and 0 failed, each bad input failing as it should. The
+open ones are clock_skew and correlation, both listed in signoff/pending.
+The scan flush passed on F7's final netlist (8 chains, 1,834 shift
+cycles)::
+
+    own checks: 19 passed, 2 open, 0 failed
 
 The spread within clk is the one miss of our own left on F7. The tree
 stage already read 76.6 ps at SS, because the clones after the trim split
