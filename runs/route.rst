@@ -96,7 +96,9 @@ A first run also failed ``record``, because runs/signoff.csv did not
 exist yet. The run recorded here wrote it (``SIGNOFF_ARGS=--record``)::
 
     SIGNOFF OPEN sounder (not signed off): 25 passed; open: slack, clocks, electrical;
-    not applicable: frozen, antenna, rebuilt, levels, faults, record The DRC deck ran on 66 of the die's 328 windows, as
+    not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The DRC deck ran on 66 of the die's 328 windows, as
 sign-off draws them, and the IR drop is static with the supplies ideal
 at the M9 pin shapes.
 
@@ -176,17 +178,17 @@ threads. A second build from a clean checkout of e408001 gave the same
 3_place, 4_cts and 5_1_grt databases bit for bit (sha1 5ed5ca29, d6712fc8,
 eaf5c965), so the flow repeats exactly at this thread count.
 
-===================  =========  =======  ==========  =========================
-Stage                Setup WNS  Hold     Hold cells  Other
-===================  =========  =======  ==========  =========================
-placement            +103.6 ps  not run  0           54,040 cells with taps
-clock tree           +58.5 ps   +9.5 ps  1,104       spread 71.0 ps SS, 58.0 FF
-global route         +17.6 ps   +10.0    284         0 overflow, 58,008 cells
-detailed route       not read   not read             0 violations, 1 h 48 min,
-                                                     24.8 GB
-extracted, pre-ECO   -26.8 ps   -6.6 ps              TNS -51.3 ps
-after the ECO        +20.5 ps   -3.2 ps              sign-off, every corner
-===================  =========  =======  ==========  =========================
+===================  =========  ========  ==========  =========================
+Stage                Setup WNS  Hold      Hold cells  Other
+===================  =========  ========  ==========  =========================
+placement            +103.6 ps  not run   0           54,040 cells with taps
+clock tree           +58.5 ps   +9.5 ps   1,104       spread 71.0 ps SS, 58.0 FF
+global route         +17.6 ps   +10.0     284         0 overflow, 58,008 cells
+detailed route       not read   not read              0 violations, 1 h 48 min,
+                                                      24.8 GB
+extracted, pre-ECO   -26.8 ps   -6.6 ps               TNS -51.3 ps
+after the ECO        +20.5 ps   -3.2 ps               sign-off, every corner
+===================  =========  ========  ==========  =========================
 
 Detailed routing converged (19,770, 2,600, 1,661, 35, 2 and 0 violations).
 Extraction took 44 ps of setup off the global-route figure, against 2 ps
