@@ -63,7 +63,7 @@ update-views: $(VIEWS_DIR)/sounder.lef $(VIEWS_CORNERS:%=$(VIEWS_DIR)/sounder_%.
 
 # MODEL CHECK
 # The committed models against flat timing of the block with its SPEF, at
-# the slow and the fast corner, each in its own session.
+# every corner, each in its own session.
 VIEWS_CHECKED ?= views
 CHECK_VIEWS    = env TECH_DIR=$(TECH_DIR) DB=$(VIEWS_DB) SPEF=$(VIEWS_SPEF) SDC=constraints/views.sdc \
 	openroad -no_splash -threads 1 -exit scripts/check_views.tcl
@@ -71,14 +71,14 @@ CHECK_VIEWS    = env TECH_DIR=$(TECH_DIR) DB=$(VIEWS_DB) SPEF=$(VIEWS_SPEF) SDC=
 check-views:
 	mkdir -p $(VIEWS_DIR)/logs
 	pids=""; \
-	for process in SS FF; do \
-	  corner=$$([ $$process = SS ] && echo slow || echo fast); \
+	for process in SS TT FF; do \
+	  corner=$$(case $$process in SS) echo slow;; TT) echo typical;; *) echo fast;; esac); \
 	  CORNER=$$corner LIBERTY=$(VIEWS_CHECKED)/sounder_$$process.lib $(CHECK_VIEWS) \
 	    > $(VIEWS_DIR)/logs/check_$$process.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	status=0; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
-	for process in SS FF; do \
+	for process in SS TT FF; do \
 	  grep -E '^check_views: ([a-z]+ [a-z_]+:|PASS|FAIL|note)' $(VIEWS_DIR)/logs/check_$$process.log \
 	    || tail -5 $(VIEWS_DIR)/logs/check_$$process.log; \
 	done; \
