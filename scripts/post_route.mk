@@ -1,5 +1,5 @@
 .PHONY: clock-skew clock-skew-bad sram-hold sram-hold-bad stage-margins stage-margins-bad check-floorplan-routed \
-	check-floorplan-routed-bad clock-slew-table
+	check-floorplan-routed-bad clock-slew-table stage-times
 
 # SIGN-OFF DATABASE AND PARASITICS
 # Our own post-route timing reads the database that signoff/sounder.toml
@@ -148,3 +148,8 @@ check-floorplan-routed-bad: $(CLOCK_DIR)/bad/routed_bad.odb
 # A report of where hold repair put its cells, not a check.
 hold-buffers:
 	DB=$(RESULTS)/6_final.odb openroad -no_splash -exit scripts/hold_buffers.tcl
+
+# RUN TIME
+# Wall clock, processor use and peak memory of each stage, from the ORFS logs.
+stage-times:
+	$(PYTHON) scripts/stage_times.py $(RUN_DIR)/logs/asap7/sounder/base
