@@ -1,5 +1,5 @@
 .PHONY: clock-skew clock-skew-bad sram-hold sram-hold-bad stage-margins stage-margins-bad check-floorplan-routed \
-	check-floorplan-routed-bad clock-slew-table stage-times
+	check-floorplan-routed-bad clock-slew-table stage-times port-slack
 
 # SIGN-OFF DATABASE AND PARASITICS
 # Our own post-route timing reads the database that signoff/sounder.toml
@@ -148,6 +148,30 @@ check-floorplan-routed-bad: $(CLOCK_DIR)/bad/routed_bad.odb
 # A report of where hold repair put its cells, not a check.
 hold-buffers:
 	DB=$(RESULTS)/6_final.odb openroad -no_splash -exit scripts/hold_buffers.tcl
+
+# PORT SLACK
+# A report of the worst setup and hold slack at each group of ports, in
+# both modes at SS and FF, not a check.
+port-slack:
+	mkdir -p $(CLOCK_DIR)
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    spef=$(SIGNOFF_SPEF_SLOW); \
+	    if [ $$corner = fast ]; then spef=$(SIGNOFF_SPEF_FAST); fi; \
+	    MODE=$$mode SDC=constraints/$$mode.sdc CORNER=$$corner SPEF=$$spef $(CLOCK_TOOL) scripts/port_slack.tcl \
+	      > $(CLOCK_DIR)/port_slack_$${mode}_$$corner.log 2>&1 & \
+	  done; \
+	done; \
+	wait; \
+	status=0; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    grep '^port_slack: [a-z]* [a-z_]* ' $(CLOCK_DIR)/port_slack_$${mode}_$$corner.log | sed "s/^port_slack:/port_slack: $$mode/" \
+	      || { tail -5 $(CLOCK_DIR)/port_slack_$${mode}_$$corner.log; status=1; }; \
+	    grep -q FAIL $(CLOCK_DIR)/port_slack_$${mode}_$$corner.log && status=1; \
+	  done; \
+	done; \
+	exit $$status
 
 # RUN TIME
 # Wall clock, processor use and peak memory of each stage, from the ORFS logs.
