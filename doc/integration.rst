@@ -8,17 +8,12 @@ receive FFT to the north and the MAC's trigger scheduler to the south. The
 ports, records and reset behaviour are specified in *Sounder interface*,
 and the design and its budgets in *Sounder plan*.
 
-The block is not signed off, and the open items stand in signoff/pending.
-Three runs give the figures in this note, and each figure names its run.
-
-* F4 is the second closure run (commit 1192577) at STATIONS = 14, which
-  ended SIGNOFF OPEN with the clock-pin slew open. It gives the clock,
-  hold, power and drop figures.
-* F3 is the first closure run (commit 1fb4fa8), whose views passed
-  check-views.
-* F2 (runs/route.rst) is the routed run of the earlier flow at
-  STATIONS = 16, with the older clock tree. Some port and pin figures below
-  are still F2's, as marked.
+The figures in this note come from run F8 unless marked otherwise. F8 is
+``make signoff SIGNOFF_ARGS=--record`` from an empty build folder on a
+clean checkout of commit 92159e9 at STATIONS = 14 (runs/route.rst). Its
+sign-off passed every check but the comparison with the committed views,
+which were F7's; views/ now holds F8's. Older figures name their run (F2 is
+the routed run of the earlier flow at STATIONS = 16).
 
 Pins
 ----
@@ -47,7 +42,7 @@ not place cells or route on M1 to M7 inside it.
 =====  =======================================================================
 Layer  Use inside the block
 =====  =======================================================================
-M1     standard-cell rails (no signal wire in F2)
+M1     standard-cell rails (no signal wire in F8)
 M2-M7  signals, with the clock trees on M4 to M7
 M8     power straps east to west, 1.6 um wide, VDD and VSS alternating every
        9.6 um
@@ -65,25 +60,27 @@ Clocks and port timing
 ----------------------
 
 Both clocks enter at the west edge. The insertion delay below runs from the
-block's pin to the register and SRAM clock pins, taken midway between the
-early and late arrival.
+block's pin to the register and SRAM clock pins. The mean is the figure
+that the chip balances against.
 
-=======  ======  ========  ========  ========  =========================================
-Clock    Corner  Earliest  Mean      Latest    Run and source
-=======  ======  ========  ========  ========  =========================================
-clk      SS      376.7 ps  415.5 ps  446.3 ps  F4, sign-off's extraction, ``make clock-skew``
-clk      TT      not read  320.4 ps  not read  F4, sign-off
-clk      FF      234.5 ps  268.8 ps  293.9 ps  F4, sign-off's extraction, ``make clock-skew``
-clk_mac  SS      176.9 ps  179.5 ps  186.5 ps  F4, sign-off's extraction, ``make clock-skew``
-clk_mac  TT      not read  139.8 ps  not read  F4, sign-off
-clk_mac  FF      116.6 ps  118.7 ps  123.8 ps  F4, sign-off's extraction, ``make clock-skew``
-=======  ======  ========  ========  ========  =========================================
+=======  ======  ========  ========  ========  ======================================
+Clock    Corner  Earliest  Mean      Latest    Source (F8)
+=======  ======  ========  ========  ========  ======================================
+clk      SS      372.0 ps  412.8 ps  437.3 ps  sign-off's extraction, make clock-skew
+clk      TT      not read  319.0 ps  not read  sign-off
+clk      FF      239.3 ps  268.6 ps  290.7 ps  sign-off's extraction, make clock-skew
+clk_mac  SS      178.9 ps  181.2 ps  187.4 ps  sign-off's extraction, make clock-skew
+clk_mac  TT      not read  141.1 ps  not read  sign-off
+clk_mac  FF      117.7 ps  119.6 ps  124.5 ps  sign-off's extraction, make clock-skew
+=======  ======  ========  ========  ========  ======================================
 
-F4's tree has SLVT buffers and an ICGx3 on each SRAM clock. The clk rows
-count every register and SRAM clock pin (11,451 sinks, 16 of them SRAMs),
-and the spread within clk is 69.6 ps at SS and 59.3 ps at FF. The routed
-figures are the ones to balance the chip against; F4's tree stage read a
-mean of 428 ps at SS at the placement estimate, 12 ps more than routed.
+The clk rows count every register and SRAM clock pin (11,451 sinks, 16 of
+them SRAMs). The spread within clk is 65.2 ps at SS and 51.4 ps at FF
+(44.6 and 36.3 ps without the SRAMs), against 80 ps. Each SRAM is clocked
+early of its channel registers on purpose (13.6 to 32.9 ps at FF), and its
+hold is met with 18.6 ps to spare at FF (``make sram-hold``). The tree
+stage read a mean of 435 ps at SS at the placement estimate, 22 ps more
+than routed.
 
 The port budgets in constraints/func.sdc count from the mean clock arrival
 at the block's registers. At each corner the SDC refers every port delay to
@@ -91,29 +88,30 @@ the register whose clock arrives nearest that mean (``at_mean_arrival``).
 The chip must therefore clock the FFT's output flops and the scheduler's
 flops at the time that clk or clk_mac reaches the block's pin plus the mean
 of the table, at every corner. The registers on port paths sit within
-23.9 ps of the mean in F2 (sign-off's port_skew_ns, a check that passed).
+21.0 ps of the mean (sign-off's port_skew_ns).
 
-=================================  =======  ===========  ===========  =============  ============
-Ports                              Clock    Max delay    Min delay    Setup slack    Hold slack
-                                                                      (SS)           (FF)
-=================================  =======  ===========  ===========  =============  ============
-``tone_*`` in                      clk      400 ps       0            +280.6 ps      +7.6 ps
-``rec_ready`` in                   clk_mac  1.0 ns       0            +955.4 ps      +16.1 ps
-``rec_valid``, ``rec_data`` out    clk_mac  1.1 ns       0            +943.0 ps      +50.6 ps
-=================================  =======  ===========  ===========  =============  ============
+=================================  =======  =========  =========  ===========  ===========
+Ports                              Clock    Max delay  Min delay  Setup slack  Hold slack
+                                                                  (SS)         (FF)
+=================================  =======  =========  =========  ===========  ===========
+``tone_*`` in                      clk      400 ps     0          +251.2 ps    +30.4 ps
+``rec_ready`` in                   clk_mac  1.0 ns     0          +901.0 ps    +38.9 ps
+``rec_valid``, ``rec_data`` out    clk_mac  1.1 ns     0          +1,054.2 ps  +49.4 ps
+``scan_in`` in (shift)             clk,     4 ns       0          +5,716.0 ps  +56.3 ps
+                                   clk_mac
+``scan_out`` out (shift)           clk,     4 ns       0          +5,433.6 ps  +286.9 ps
+                                   clk_mac
+=================================  =======  =========  =========  ===========  ===========
 
-We read these slacks from the F2 database and its SPEF with
-constraints/func.sdc through scripts/load_corner.tcl, at the slow and fast
-corners. They are the time that the chip can spend beyond the budgets. The
-setup side is wide, while the hold side of the tone bus is only 7.6 ps at
-FF. A chip tree that balances the FFT at the slow corner and lets its
-output flops run early at the fast corner can use this up, so the balance
-should be set at FF and any error put on the late side, where setup has
-room. In F2 hold repair at the tree stage had put about 470 buffers behind
-the input ports (run C8, whose tree F2 kept), six of them on the worst
-tone path, from ``tone_data[68]``. ``make hold-buffers`` counts the hold
-cells of a final database by the port or logic that they serve, and has
-not been run on F3.
+``make port-slack`` reads these from the final database and sign-off's
+extraction, with constraints/func.sdc or constraints/shift.sdc, at SS and
+FF. They are the time that the chip can spend beyond the budgets. The
+setup side is wide, while the hold side of the tone bus is 30.4 ps at FF.
+The flow repairs hold behind the functional inputs with 23 ps more than
+sign-off's uncertainty, so that a chip tree which lets the FFT's output
+flops run a little early at FF does not break hold at the block's input
+registers. The balance should still be set at FF with any error put on the
+late side, where setup has room.
 
 Hold margin for flat timing
 ---------------------------
@@ -121,18 +119,16 @@ Hold margin for flat timing
 Hold in the block is closed at FF with 8 ps of hold uncertainty, 5% early
 and late derates and clock reconvergence pessimism removed. The flow
 repairs hold with 10 ps more than that at the tree stage and at global
-route (15 ps more again at the SRAM inputs), and F4 ended them at +6.7 and
-+9.8 ps. F4's sign-off read +4.9 ps at FF, and the SRAM inputs kept at
-least +12.0 ps. Detailed route and
-extraction eat into this. In F2 sign-off gave a worst hold slack of
-+2.0 ps, which ``make sram-hold`` places at an SRAM data input
-(``chain[2].u_ram_p1_h1``, ``wd_in[25]``, an estimate because the SRAM has
-a typical view only).
+route, and with 15 ps more again at the SRAM inputs. F8 ended the tree
+stage at +6.9 ps and global route at +6.5 ps, and detailed routing and
+extraction took the rest. Sign-off read +2.2 ps at FF (the ECO repaired
+the one miss left, -2.0 ps on a scan input), +13.1 ps at TT and +27.0 ps at
+SS, and the SRAM inputs kept at least +18.6 ps.
 
 When the chip times the block flat with its SPEF, it should use the same
 8 ps on paths inside the block. A larger chip-wide hold margin will show
 hold misses inside the block that its own sign-off did not see, because
-F2 leaves only 2.0 ps above the 8 ps. On the port paths the chip can count
+F8 leaves only 2.2 ps above the 8 ps. On the port paths the chip can count
 on the hold slacks of the table above, over the same 8 ps.
 
 Power and IR drop
@@ -142,41 +138,25 @@ The block's static IR drop limit is 2% per rail (14 mV at 0.70 V). It is
 the block's own share, and the drop in the chip's grid up to the block's
 pins adds to it, so the chip-level limit must be divided between the
 levels. On the bench's workload, with 1.8 mW added to each SRAM (an
-estimate for the SRAM abstract), sign-off gives 56.3 mW and a static drop
-of 0.98% (6.9 mV) in F2.
+estimate for the SRAM abstract), sign-off gives 58.5 mW (38.2 mW in the
+SRAMs, 10.6 mW in the clock tree) and a worst static drop of 1.14%
+(8.0 mV) at TT.
 
 That figure assumes ideal supplies over every one of the 21 VDD and 21 VSS
 M9 straps, along their whole length. For it to hold, the chip's grid must
 connect to every strap and keep each one at the supply voltage within the
-chip's own share, at the block's current (about 80 mA at 0.70 V on the
+chip's own share, at the block's current (about 84 mA at 0.70 V on the
 workload). A grid that feeds the block through only some straps, or only
 at their ends, raises the block's drop above the figure, by an amount that
 has not been analysed.
 
-The flow's own report (final report of F2) reads more:
-
-.. code-block:: text
-
-   Net              : VDD
-   Corner           : slow
-   Total power      : 1.32e-01 W
-   Worstcase IR drop: 1.65e-02 V
-   Percentage drop  : 2.62 %
-
-VSS reads 1.92% (12.1 mV) in the same report. The reading is taken at the
-slow corner and divided by 0.63 V, where sign-off divides by 0.70 V, and
-its 132 mW comes from the timer's default switching activity, not from the
-workload. We take its sources to be the same M9 pin shapes, because a rerun
-of the analysis on the F2 database gave the same 16.5 mV with each of
-PDNSim's source types (bumps, full and straps). Scaled to the workload's
-56.3 mW, 16.5 mV becomes about 7.0 mV, close to sign-off's 6.9 mV, so the
-difference lies in the power basis and not in the grid. Note that a chip
-whose real activity is nearer the flow's default than the workload would
-see the block above its 2% share.
-
-F2 had 16 station contexts and LVT tree buffers. F4's sign-off gives
-57.7 mW on the workload (38.2 mW in the SRAMs) and a worst static drop of
-1.65% (11.5 mV on VSS, 1.40% on VDD).
+The flow's own final report reads more, because it takes the slow corner,
+divides by 0.63 V and uses the timer's default switching activity instead
+of the workload. In F2 it gave 2.62% on VDD at 132 mW, which scales to
+about 7.0 mV at the workload's 56.3 mW, close to sign-off's 6.9 mV on
+that run. The difference lies in the power basis and not in the grid.
+Note that a chip whose real activity is nearer the flow's default than the
+workload would see the block above its 2% share.
 
 Resets
 ------
@@ -254,8 +234,8 @@ Scan
 
 The block has full scan in 8 chains, ``scan_in[i]`` to ``scan_out[i]``.
 Chains 0 to 6 hold the clk registers and chain 7 the clk_mac registers, so
-no chain mixes clocks. The lengths are those that the stitcher wrote in
-F3, which the re-order after the tree keeps.
+no chain mixes clocks. The lengths below are those of F8, which the
+re-order after the tree keeps from the stitcher.
 
 =====  =======  =====  =====================
 Chain  Clock    Flops  Data at ``scan_out``
@@ -273,8 +253,8 @@ Chain  Clock    Flops  Data at ``scan_out``
 The scan flops have only an inverted output, and each drives the scan input
 of the next, so a chain inverts once per flop and a chain of odd length
 delivers its data inverted. ``make scan-flush`` traces and shifts every
-chain of a netlist. It confirmed the lengths and polarities of F2 at 16
-and has not been run on F3.
+chain of a netlist. It confirmed the lengths and polarities on F8's final
+netlist (8 chains, 1,834 shift cycles).
 
 Shift runs as follows.
 
@@ -290,14 +270,10 @@ Shift runs as follows.
 
 The reset pins have no effect while ``scan_en`` is high, because the
 reset synchronizers' own flops are in the chains and shift scan data.
-``scan_en`` must be low in functional mode. In F2 the shift mode has
-+221.2 ps of setup slack at SS and +2.0 ps of hold at FF.
-
-In F2 the scan enables of the squaring array's clock gate clones had a
-slew of 1.03 ns against 0.32 ns (signoff/pending), and the shift-mode
-slacks above were read with it in place. The tree stage now builds the
-scan_en tree again over every SE pin, clones included, and F4's sign-off
-found no pin over its slew limit at SS (worst 291 ps against 320 ps).
+``scan_en`` must be low in functional mode. In F8 the shift mode has
++276.1 ps of setup slack at SS and +2.2 ps of hold at FF (sign-off). The
+tree stage builds the scan_en tree over every SE pin, clock gate clones
+included, and sign-off finds no pin over its slew limit.
 
 What was not checked:
 
@@ -346,16 +322,16 @@ that port from its own tree, so the driver would be counted twice there.
 The chip must therefore apply its own drivers and loads to the model. Note
 also the following about the models.
 
-* They carry no OCV derate. With the SDC's 5% derates, flat timing of F2
-  gives setup figures up to 34.5 ps larger and output figures up to
-  45.2 ps larger at SS, so the chip must derate the model itself.
+* They carry no OCV derate. With the SDC's 5% derates, flat timing of F8
+  gives setup figures up to 32.4 ps larger and output figures up to
+  45.7 ps larger at SS, so the chip must derate the model itself.
 * Each output has the latest clock-to-output only. The earliest arrival at
-  the record outputs is up to 213.5 ps earlier at SS in F2 (``rec_valid``),
+  the record outputs is up to 129.1 ps earlier at SS in F8 (``rec_valid``),
   so hold at the chip's receiving flops must be timed flat, with the
   block's netlist and SPEF.
 
 ``make check-views`` compares each committed model with flat timing of the
-block on its SPEF, arc by arc, at SS and FF, and fails on any arc more
+block on its SPEF, arc by arc, at SS, TT and FF, and fails on any arc more
 than 5 ps apart. ``make check-views-bad`` moves one setup arc of
 ``tone_data[40]`` by 10 ps and must see it fail. scripts/signoff.sh runs
 both on the views in build/views.
@@ -368,15 +344,15 @@ out the wire from each output's driver to its pin, and in F2 those
 drivers sat far from their pins. F3 is the first run with the drivers
 placed at their pins (flow/port_buffers.tcl), and check-views passed on
 F3 and on F4 at SS and FF within 5 ps (F4: worst -1.19 ps on the output
-arc of ``scan_out[2]`` at FF). The views in views/ are not yet rebuilt
-from a signed-off run.
+arc of ``scan_out[2]`` at FF). views/ holds F8's views, and check-views
+passed on them at SS, TT and FF on F8's database, with every arc within
+0.01 ps except the output arcs (worst -1.18 ps on ``scan_out[2]`` at SS).
 
 Pin table
 ---------
 
-The table below is generated by scripts/pin_table.tcl from F2's final
+The table below is generated by scripts/pin_table.tcl from F8's final
 database. The floorplan script places the pins by query on the frozen
-outline, and the table has not been regenerated from a run of the
-current flow.
+outline, and the table is the same as F2's.
 
 .. include:: pins.inc
