@@ -3,51 +3,58 @@ Sounder flow notes
 
 The sounder is the first block taken through our flow in ASAP7. It is one
 flat block at 1.0 GHz with sixteen ``fakeram_256x64`` SRAMs in a 6:1 strip
-and about 54,000 standard cells after the clock tree (F3), and it runs on
+and about 55,500 standard cells after the clock tree (F8), and it runs on
 OpenROAD-flow-scripts with our own hooks. Make drives each stage (``make
 tech synth floorplan place cts grt route eco final``), then ``make views``
 and ``make signoff``. This note records what the block showed of the flow,
 for the next block's set-up.
 
-Three runs give the figures, and every figure names its run.
+Every figure names its run. The runs are listed in runs/README.rst and
+recorded in runs/route.rst.
 
-* F2 (runs/route.rst) is the routed run of commit c7a6b38's flow on the P3
-  placement at STATIONS = 16. Sign-off on it ends SIGNOFF OPEN.
-* F3 is the closure run of commit 1fb4fa8's flow from a clean checkout at
-  STATIONS = 14, which ended SIGNOFF FAIL.
-* F4 is the second closure run, of commit 1192577 from a clean checkout,
-  which ended SIGNOFF OPEN with the clock-pin slew as its one open check
-  (runs/route.rst).
+* F8 is ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of
+  commit 92159e9 at STATIONS = 14. Sign-off passed every check but the
+  comparison with the views then committed (F7's), and our own checks all
+  passed but stage-margins (global route) and correlation.
+* F3, F4 and F7 are the earlier closure runs (commits 1fb4fa8, 1192577
+  and d19c7da), and F5 the tree-stage slew analysis.
+* F2 is the routed run of commit c7a6b38's flow on the P3 placement at
+  STATIONS = 16.
 
 Run time and memory
 -------------------
 
-Every OpenROAD step ran on 8 threads (``NUM_CORES=8``, the log's
-``Using 8 thread(s)``). Times are wall clock and memory is the peak that
-ORFS prints for each step.
+Every OpenROAD step runs on 8 threads (``THREADS`` in the Makefile,
+``NUM_CORES`` for ORFS, the log's ``Using 8 thread(s)``), and runs repeat
+exactly at that count: F8 and a second clean checkout beside it gave the
+same placement, tree and global-route databases, byte for byte. Times are
+wall clock and memory is the peak that ORFS prints for each step
+(``make stage-times``). F7 ran alone on the machine. F8 shared it with
+that second run up to detailed routing, which made its stages slower
+(2 h 53 min in all, 1 h 57 min in detailed routing), so F7's times are
+the ones to plan with.
 
-==============  ====================================  ===  ===========  ===========
-Stage           ORFS steps                            Run  Time         Peak memory
-==============  ====================================  ===  ===========  ===========
-synthesis       1_1 canonicalize, 1_2 yosys, 1_synth  F3   1 min 38 s   788 MB
-floorplan       2_1 to 2_4                            F3   1 min 11 s   986 MB
-placement       3_1 to 3_5                            F4   7 min 25 s   1,563 MB
-clock tree      4_1                                   F4   10 min 5 s   1,950 MB
-global route    5_1                                   F4   5 min 25 s   2,323 MB
-detailed route  5_2, 5_3 fill cells                   F4   1 h 42 min   22,859 MB
-final           6_1 fill and merge, 6_report          F4   4 min 19 s   2,557 MB
-==============  ====================================  ===  ===========  ===========
+==============  ====================================  ===  ============  ===========  ========
+Stage           ORFS steps                            Run  Time          Peak memory  CPU/wall
+==============  ====================================  ===  ============  ===========  ========
+synthesis       1_1 canonicalize, 1_2 yosys, 1_synth  F7   1 min 22 s    788 MB       1.0
+floorplan       2_1 to 2_4                            F7   0 min 58 s    985 MB       1.1
+placement       3_1 to 3_5                            F7   6 min 31 s    1,562 MB     2.0
+clock tree      4_1 with our hooks                    F7   19 min 16 s   2,030 MB     1.3
+global route    5_1                                   F7   6 min 09 s    2,362 MB     4.4
+detailed route  5_2, 5_3 fill cells                   F7   1 h 39 min    23,344 MB    7.5
+final           6_1 fill and merge, 6_report          F7   3 min 10 s    2,635 MB     1.3
+==============  ====================================  ===  ============  ===========  ========
 
-F3 took 23 min 14 s from synthesis to the end of global route, where the
-same steps took 22 min 22 s in P3 and F2. F2 took 2 h 23 min to GDS.
-Detailed route is most of the time and all of the memory. In F2 it kept
-about 7.4 of its 8 threads busy (51,336 s of processor time). In F3 global
-placement (3_3) took 3 min 37 s at about 2.1 threads and global route ran
-at about 4.6 threads, and Yosys runs on one thread. A machine of 47 GB
-cannot hold two detailed routes of this size at once, and F1's route had
-to be stopped to free its 23 GB for F2. F4 took 2 h 16 min from synthesis
-to GDS, and its ECO stage, which had nothing to repair, took 3 min 49 s in
-its three sessions.
+F7 took 2 h 17 min over these stages, 2 h 22 min to GDS with the ECO
+(about 3 min in three sessions, which print no time line), and about
+40 min more for sign-off and our own checks. Detailed route is most of the
+time and all of the memory, and it is the only stage that keeps its
+8 threads busy. Yosys runs on one thread. A machine of 47 GB cannot hold
+two detailed routes of this size at once, so a second run must reach
+detailed routing only once the first has left it. The tree stage has
+doubled since F4 (10 min) with the clone passes and the clock-wire
+estimate, which time the whole tree again after each pass.
 
 Technology set-up
 -----------------
@@ -284,28 +291,42 @@ whose ECO recovered 452 ps. An earlier version compared with sign-off's
 WNS after the ECO and so passed F3's global route, which had lost 44 ps to
 the extraction.
 
-The margins were set from F3's losses to its extraction before the ECO
-(-26.8 ps) and checked on F4.
+Each margin is the largest loss from its stage to the extraction before
+the ECO seen in the closure runs, rounded up to 5 ps. Placement and the
+tree stage were set from F3 (130.4 and 85.3 ps). Global route was set
+from F3's 44.4 ps at first, and F8 lost 55.4 ps there: one path from the
+group sums to the despreader's write data runs through two weak drivers on
+long nets (NAND2x1 and AO21x1), whose routed wires carry 12% and 27% more
+capacitance than the estimate, and its data path grew by 62 ps. With
+45 ps ``make stage-margins`` failed F8 by 10.4 ps, so the margin is now
+60 ps. On F8's placement the global route stage repairs the same single
+endpoint at 45 and at 60 ps and writes the same database, so F8 passes
+at 60 ps.
 
-=============  ======  ===========  ===========  ==============
-Stage          Margin  F3 WNS       F4 WNS       F4 WNS less
-                                                 its margin
-=============  ======  ===========  ===========  ==============
-placement      135 ps  +103.6 ps    +133.7 ps    -1.3 ps
-clock tree     90 ps   +58.5 ps     +91.7 ps     +1.7 ps
-global route   45 ps   +17.6 ps     +56.9 ps     +11.9 ps
-extracted              -26.8 ps     +35.9 ps
-=============  ======  ===========  ===========  ==============
+=============  ======  ===========  ===========  ===========  ===========  ==============
+Stage          Margin  F3 WNS       F4 WNS       F7 WNS       F8 WNS       F8 WNS less
+                                                                           its margin
+=============  ======  ===========  ===========  ===========  ===========  ==============
+placement      135 ps  +103.6 ps    +133.7 ps    +125.7 ps    +125.7 ps    -9.3 ps
+clock tree     90 ps   +58.5 ps     +91.7 ps     +88.4 ps     +89.7 ps     -0.3 ps
+global route   60 ps   +17.6 ps     +56.9 ps     +45.1 ps     +60.3 ps     +0.3 ps
+extracted              -26.8 ps     +35.9 ps     +12.7 ps     +5.0 ps
+=============  ======  ===========  ===========  ===========  ===========  ==============
 
-F4 lost 21 ps from global route to its extraction where F3 lost 44 ps, and
-its ECO found nothing to repair. Placement ended 1.3 ps short of its
-margin, which the rule allows.
+The loss from global route to the extraction was 44.4, 21.0, 32.4 and
+55.4 ps in F3, F4, F7 and F8, so it varies by more than the spread
+between the margins' runs, and the correlation target at global route
+stays open (signoff/pending). Sign-off's own extraction read +16.5 ps on
+F8 after the ECO, 11.5 ps better than the flow's.
 
 Hold is repaired at FF with a 10 ps margin at the tree and at global
 route, and the SRAM inputs with 15 ps more through a pin uncertainty of
-23 ps on the SRAM clock pins that only the flow's SDC carries (F4: +6.7 ps
-at the tree, +9.8 ps at global route, +4.9 ps at sign-off, SRAM inputs at
-least +12.0 ps). F3 ended the tree stage at +9.5 ps and global route at +10.0 ps,
+23 ps on the SRAM clock pins that only the flow's SDC carries. The
+registers behind the functional inputs take the same 23 ps, because the
+input-port hold paths lost most in extraction (F5b: -1.2 ps at FF on
+``tone_data[62]``). F8 ended the tree at +6.9 ps, global route at
++6.5 ps and sign-off at +2.2 ps, with the SRAM inputs at least +18.6 ps
+(F4: +6.7, +9.8, +4.9 and +12.0 ps). F3 ended the tree stage at +9.5 ps and global route at +10.0 ps,
 with 284 more hold cells at global route. F2 ended global route at
 +10.0 ps and extraction at +2.0 ps, so detailed route and extraction took
 8 ps of that margin.
@@ -329,9 +350,11 @@ The tree stage is flow/cts.mk with our hooks before the builder
    its channel at FF, and no more than 72 ps ahead of the latest register
    at SS. In F3 three passes moved 24, 10 and 4 groups and no trim buffer
    was added.
-#. Each leaf net whose worst pin is over 46 ps at SS in the clock-wire
-   estimate is split between its driver and a copy of the driver at the
-   far sinks, at the same level of the tree (flow/cts_clone.tcl). The
+#. Each leaf net whose worst register or SRAM pin is over 38 ps at SS in
+   the clock-wire estimate is split between its driver and a copy of the
+   driver at the far sinks, at the same level of the tree
+   (flow/cts_clone.tcl), before the trim and again after it. The trim's
+   own moves are held to the same 38 ps on register and SRAM pins. The
    placement estimate times leaf clock nets with the signal wire, so the
    stage puts a clock wire of 0.030 kohm/um and 0.210 fF/um in its place
    for these decisions, fitted on F5's routed pins at TT
@@ -396,11 +419,14 @@ Run                    Setup WNS    Hold       Hold   Insertion SS min /   Sprea
 C8 (F2's tree, 16)     +9.4         +8.4       1,747  491 / 543 / 571      80.0, 67.9      23.7 to 38.8
 C7 (placed at 14)      +38.3        +9.0       1,082  376 / 420 / 448      71.5, 58.0      16.2 to 27.3
 F3                     +58.5        +9.5       1,104  375 / 419 / 446      71.0, 58.0      16.2 to 27.4
+F7                     +88.4        +7.7       2,752  407 / 441 / 483      76.6, 53.8      -43.9 to 18.7
+F8                     +89.7        +6.9       2,153  397 / 435 / 461      63.8, 44.0      11.5 to 21.7
 =====================  ===========  =========  =====  ===================  ==============  ============
 
-The spread is measured at the placement estimate. F2's tree held 80.0 ps
-there and read 89.2 ps at SS after routing, so F3's routed spread is the
-figure that counts (``make clock-skew``).
+The spread is measured at the placement estimate, and the routed spread
+is the figure that counts (``make clock-skew``). F2's tree read 80.0 ps
+at the tree stage and 89.2 ps routed, F7's 76.6 and 83.6 ps, and F8's
+63.8 and 65.2 ps at SS (44.0 and 51.4 ps at FF).
 
 ECO after detailed route
 ------------------------
@@ -542,11 +568,10 @@ flow/ the reason at each fix.
 Not shown yet
 -------------
 
-* A routed run with the sink moves of flow/cts_sinks.tcl (G7) and with the
-  per-layer RC refitted on F3.
 * The plan's clock trunk to a centre root. The stock tree with our trim
   stands in its place.
 * An ECO that needs more than Vt swaps. The flow has no way to add or
   resize cells after detailed route, so hold misses that no slower flavour
   can cover go back to the tree and global-route stages.
-* Timing views from a run whose output drivers sit at their pins.
+* A global-route estimate within the correlation targets (see Per-layer
+  RC).
