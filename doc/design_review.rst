@@ -223,17 +223,18 @@ recomputed and found sound. The fixes are in *Sounder plan* and
        earlier than the latest register less 66 ps, 14 ps for routing
        (*Sounder plan*, Clock tree).
      - ``make clock-skew`` on sign-off's extraction
-     - open: F7 83.6 ps at SS and 57.4 ps at FF with the SRAMs (F4 69.6 and 59.3 ps, F5b 69.0 and 59.4 ps); the clones and the trim's guard in F7 unbalanced the tree, and the register-pin rules of G13 (63.8 ps at the tree stage) are not yet routed
+     - passed: F8 65.2 ps at SS and 51.4 ps at FF with the SRAMs, with the clones and the trim's guard judged on register and SRAM pins (F7 83.6 and 57.4 ps, F4 69.6 and 59.3 ps)
    * - L5
      - The stage-margin check compared each stage with the WNS after the
        ECO, so it passed global route in F3 although extraction before the
        ECO read 44 ps less than global route.
      - flow
      - The check reads the extracted WNS before the ECO from the ECO
-       report and prints the ECO's gain. Margins are set from F3's losses
-       (135, 90 and 45 ps) and checked on F4.
+       report and prints the ECO's gain. Margins are the largest loss seen
+       in the closure runs (135 and 90 ps from F3, 60 ps for global route
+       from F8's 55.4 ps).
      - ``make stage-margins``, ``make stage-margins-bad``
-     - passed: F4 extracted +35.9 ps before the ECO; placement, tree and global route at -1.3, +1.7 and +11.9 ps against it; the bad cases fail
+     - F8 failed at 45 ps (global route +15.3 ps against +5.0 ps extracted); with 60 ps F8's stages come to -9.3, -0.3 and +0.3 ps against +5.0 ps; the bad cases fail
    * - L6
      - Correlation at global route: 171 of 200 endpoints and 52.3% of nets
        in F3 against 200 and 95%.

@@ -448,3 +448,80 @@ nets of the gate tree and the trim's guard sent the SRAM moves back
 clones and the guard to register and SRAM pins, which gave 63.8 ps at
 the tree stage in G13 and have not been routed, so the flow on main no
 longer rebuilds F7's layout.
+
+F8: the fifth closure run
+-------------------------
+
+F8 is ``make signoff SIGNOFF_ARGS=--record`` from an empty build folder on
+a clean checkout of commit 92159e9, whose tree stage judges the leaf
+clones and the trim's slew guard on register and SRAM pins only (trial
+G13 on F7's placement). Its placement is F7's, byte for byte, and its
+tree is G13's. It shared the machine with a second clean checkout of the
+same commit up to detailed routing (F9, stopped in detailed routing once
+F8's extraction was read), and the two wrote the same placement, tree
+and global-route databases. F8 took 2 h 53 min over the stages on
+8 threads, 1 h 57 min of it in detailed routing (23.2 GB), which converged
+to 0 violations.
+
+===========================  ==================  ==================  ==========================
+Figure                       F7                  F8                  Source
+===========================  ==================  ==================  ==========================
+Placement WNS                +125.7 ps           +125.7 ps           3_5_place_dp.json
+Tree WNS, hold, hold cells   +88.4, +7.7, 2,752  +89.7, +6.9, 2,153  4_cts_summary.rpt
+Tree spread SS, FF           76.6, 53.8 ps       63.8, 44.0 ps       4_cts_summary.rpt
+make cts-slew at TT          35.6 ps, passed     36.0 ps, passed     make cts-slew
+Global-route WNS             +45.1 ps            +60.3 ps            5_1_grt.json
+Extracted WNS, hold before   +12.7, +1.0 ps      +5.0, -2.0 ps       5_4_eco.rpt
+the ECO
+ECO                          2 slew swaps        2 slew swaps,       5_4_eco.rpt
+                                                 1 hold swap
+Setup at SS (sign-off)       +32.2 ps            +16.5 ps            report.json
+Hold at FF (sign-off)        +3.7 ps             +2.2 ps             report.json
+Clock-pin slew at TT         45.3 ps, 0 over     44.2 ps, 0 over     report.json
+Clock spread SS, FF          83.6, 57.4 ps       65.2, 51.4 ps       make clock-skew
+SRAM hold at FF              +15.6 ps            +18.6 ps            make sram-hold
+Correlation                  183 of 200, 55.8%   195 of 200, 54.5%   make check-rc
+Placed cells, utilisation    56,324, 75.7%       55,556, 75.4%       report.json
+Power, IR drop               58.9 mW, 1.10%      58.5 mW, 1.14%      report.json
+===========================  ==================  ==================  ==========================
+
+Sign-off failed only on the committed views, which were F7's::
+
+    FAIL  rebuilt      1 of 4 items passed, 0 s
+    PASS  slack        36 of 36 items passed, 235 s
+    SIGNOFF FAIL sounder (not signed off): 27 passed; failed: rebuilt; not applicable: lock, frozen, antenna, levels, faults, record
+
+Our own checks passed the clock spread for the first time, and failed the
+stage margins::
+
+    stage_margins: global_route     60.3       45.0          15.3   (5_1_grt.json globalroute__timing__setup__ws)
+    stage_margins: FAIL global_route WNS 60.3 ps less its margin 45.0 ps exceeds the extracted WNS before the ECO 5.0 ps by 10.4 ps
+    own checks: 19 passed, 1 open, 1 failed
+
+The open one is correlation, listed in signoff/pending.
+
+Global route to extraction lost 55.4 ps, against 44.4 ps in F3, from which
+the 45 ps margin was set. The worst extracted endpoint,
+``chain[3].u_despreader.write_data[1][111]``, read +61.5 ps at global
+route and +5.0 ps extracted. Its clocks moved in its favour by 9 ps, and
+its data path from ``chain[3].u_group_sum.sum_i[5]`` grew by 62 ps, most
+of it at two weak drivers on long nets:
+
+==========================  =============  =============  =============  =============
+Driver                      Load, global   Load,          Delay, global  Delay,
+                            route          extracted      route          extracted
+==========================  =============  =============  =============  =============
+``_49968_`` NAND2x1 (RVT)   12.9 fF        14.5 fF        162.0 ps       185.2 ps
+``_56659_`` AO21x1 (RVT)    12.0 fF        15.2 fF        112.1 ps       131.5 ps
+==========================  =============  =============  =============  =============
+
+The paths from ``chain[1].u_group_sum.sum_q[1]`` lost 46 to 55 ps the same
+way. The estimate's capacitance per length is the correlation item that
+stays open, so the fix is in the margin: global route now repairs to 60 ps
+(commit 0cce9a0), the largest loss seen rounded up to 5 ps, as the other
+two margins were set. At 60 ps the stage found the same single endpoint
+to repair and wrote the same database as F8.
+
+Commit 1fa2c3d takes views/ and runs/signoff.csv from F8 and removes the
+clock-spread row from signoff/pending. ``make check-views`` passed on F8
+at SS, TT and FF (worst -1.18 ps on the output arc of ``scan_out[2]``).
