@@ -113,10 +113,10 @@ route.rst (F1 to F5b, F7, F8, F9), stations.rst (C1, S14), cts_round3.rst (T1, T
 C7), correlation.rst (attempts on F2's extraction and the split of F3),
 cts_round4.rst (E1, G1 to G7, P4), clock_slew.rst (G8 to G13, S1 to S3, F6, F7's tree).
 
-The layout pictures placed.png and routed.png (both F7, fill cells left
-out) are drawn from the databases by scripts/layout_boxes.tcl and
+The layout pictures placed.png and routed.png (both F8, whose placement
+is F7's, fill cells left out) are drawn from the databases by scripts/layout_boxes.tcl and
 scripts/layout_picture.py (cells coloured by unit, where the flattened
 netlist keeps the unit in the name; SRAMs black, taps light grey, unnamed
 cells mid grey). routed_wires.png is the final report's routing image of
-F7, written by OpenROAD in the flow's final step and reduced to 1,600
+F8, written by OpenROAD in the flow's final step and reduced to 1,600
 pixels and 64 colours with ImageMagick.
