@@ -11,49 +11,45 @@ with sixteen 256x64 SRAMs and about 50,000 placed standard cells, in a long
 strip between the receive FFT (north) and the MAC's trigger scheduler
 (south).
 
-![Routed layout of F7, cells coloured by unit](runs/routed.png)
+![Routed layout of F8, cells coloured by unit](runs/routed.png)
 
-Sign-off passes on the layout of F7, and one of our own checks does not,
-so the design is not yet signed off as a whole. F7 is `make signoff
+The design is not yet signed off. F8 is `make signoff
 SIGNOFF_ARGS=--record` from an empty build folder on a clean checkout of
-commit d19c7da. It routes to GDS with no routing violations and passes the
-clock-pin slew for the first time (45.3 ps at TT against 60 ps), with the
-flow's leaf driver clones and the tree-stage slew check (runs/clock_slew.rst).
-Its own sign-off step failed only on views/, which still held F4's, and on
-a pending row that its pass had made stale. With the views, pending list
-and scan-flush model of commit ed17212 copied into its checkout, sign-off
-on F7's build ends SIGNOFF PASS (28 passed). Our own checks pass except
-the clock spread within clk (83.6 ps at SS against 80 ps) and correlation
-at global route, both in signoff/pending (runs/route.rst).
-
-Commits 6940fd8 and e9ae400 change the tree stage to remove the spread
-miss (63.8 ps at the tree stage in trial G13), so main no longer rebuilds
-F7's layout, and no routed run has those changes yet.
+commit 92159e9. It routes to GDS with no routing violations, and sign-off
+passed every check except the comparison with the committed views, which
+were still F7's (views/ now holds F8's). Of our own checks, the clock
+spread within clk passed for the first time (65.2 ps at SS against 80 ps),
+correlation at global route stays open (signoff/pending), and the stage
+margins failed at global route, which lost 55.4 ps to the extraction
+against its 45 ps margin (runs/route.rst, section F8). Commit 0cce9a0
+raises that margin to 60 ps; on F8's placement the stage then writes the
+same database, and the closure run of that flow (F10) is under way.
 
 ## Targets and results
 
-F7 is the closure run described above; runs/signoff.csv holds the
-figures that its passing sign-off recorded. F4 is the previous closure run
-(clean checkout of 1192577, SIGNOFF OPEN on the clock-pin slew).
+F8 is the run described above; runs/signoff.csv holds the figures that
+its sign-off recorded. F7 is the previous closure run (clean checkout of
+d19c7da, SIGNOFF PASS on its layout after the views were taken from it,
+clock spread open).
 
-| Target | Specification | F7 | F4 | Source |
+| Target | Specification | F8 | F7 | Source |
 |---|---|---|---|---|
-| clk | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup +32.2 ps at SS, hold +3.7 ps at FF | setup +50.2 ps, hold +4.9 ps | sign-off |
+| clk | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup +16.5 ps at SS, hold +2.2 ps at FF | setup +32.2 ps, hold +3.7 ps | sign-off |
 | clk_mac | 400 MHz, asynchronous | met | met | sign-off |
 | HE-LTF symbol | 2,048 tones in 2,048 cycles | 2,048 cycles | 2,048 cycles | sign-off |
 | Latency, last tone to last record | at most 2,200 clk cycles | 2,132 cycles | 2,132 cycles | sign-off |
-| Placed standard cells | about 50,000 | 56,324 in sign-off's count (50,119 placed at STATIONS = 14, S14) | 55,152 | sign-off, runs/stations.rst |
+| Placed standard cells | about 50,000 | 55,556 in sign-off's count (50,119 placed at STATIONS = 14, S14) | 56,324 | sign-off, runs/stations.rst |
 | Die area | 29,413 um2 at most | 29,413 um2 | 29,413 um2 | sign-off |
-| SLVT share | at most 28% of instances | 12.7% | 14.6% | check_cells |
-| Clock-pin slew | 60 ps at TT | 45.3 ps, 0 pins over | 93.4 ps, 10 pins over | sign-off |
-| Clock skew within clk | 80 ps | 83.6 ps at SS (open), 57.4 ps at FF, SRAMs included | 69.6 ps, 59.3 ps | make clock-skew |
-| SRAM hold at FF | met | worst +15.6 ps | worst +12.0 ps | make sram-hold |
-| Power and IR drop | 2% static drop | 58.9 mW on the workload, 1.10% | 57.7 mW, 1.65% | sign-off |
+| SLVT share | at most 28% of instances | 12.8% | 12.7% | check_cells |
+| Clock-pin slew | 60 ps at TT | 44.2 ps, 0 pins over | 45.3 ps, 0 pins over | sign-off |
+| Clock skew within clk | 80 ps | 65.2 ps at SS, 51.4 ps at FF, SRAMs included | 83.6 ps (open), 57.4 ps | make clock-skew |
+| SRAM hold at FF | met | worst +18.6 ps | worst +15.6 ps | make sram-hold |
+| Power and IR drop | 2% static drop | 58.5 mW on the workload, 1.14% | 58.9 mW, 1.10% | sign-off |
 | Routing, DRC, LVS | clean | 0 router violations, DRC and LVS passed, no net without a wire | the same | sign-off, make check-wires |
 | Mutants, coverage | 26 of 30, 14 of 20 in control; 90% | passed; 100% of lines and branches | passed | sign-off |
-| Correlation at global route | 200 worst endpoints within 25 ps, 95% of nets within 10% | 183 of 200, 55.8% (open) | 192 of 200, 53.5% (open) | make check-rc |
-| Stage margins | never above the extracted WNS before the ECO | met: -9.3, -1.6, +0.1 ps against +12.7 ps | met: -1.3, +1.7, +11.9 ps against +35.9 ps | make stage-margins |
-| Hand-off views | within 5 ps of flat timing; equal to a rebuild | passed; views/ from F7, rebuilt passed | passed at SS and FF | make check-views, sign-off |
+| Correlation at global route | 200 worst endpoints within 25 ps, 95% of nets within 10% | 195 of 200, 54.5% (open) | 183 of 200, 55.8% (open) | make check-rc |
+| Stage margins | never above the extracted WNS before the ECO | failed at 45 ps: global route +15.3 ps against +5.0 ps; -9.3, -0.3 and +0.3 ps at 60 ps | met: -9.3, -1.6, +0.1 ps against +12.7 ps | make stage-margins |
+| Hand-off views | within 5 ps of flat timing; equal to a rebuild | check-views passed at SS, TT and FF; views/ from F8 | passed | make check-views, sign-off |
 
 ## Frozen outline and station count
 
@@ -80,44 +76,40 @@ Closed:
 * Specification, plan, design review, integration and flow notes (doc/).
 * Reference model, generated cases, RTL at STATIONS = 14 and the bench with
   coverage and mutants in CI.
-* The flow from synthesis to GDS with stage margins set from F3 and met on
-  F4, F5b and F7, the fitted per-layer RC, the clock-tree trim, leaf
-  driver clones against a tree-stage slew target checked before detailed
-  routing, the scan_en tree, hold repair with HB cells and extra hold at the SRAM
-  inputs, and the ECO stage (Vt swaps for setup, slew and hold, applied to
-  a fresh routed database and checked for lost wires).
-* Sign-off on F7's layout: SIGNOFF PASS, every check in both modes at SS,
-  TT and FF (runs/route.rst, section F7).
-* F3 repeats bit for bit through global route from a clean checkout.
-* The synthesis warnings on the station table (two processes shared one
-  loop index; fixed in the RTL, design review L7), and the trim's SRAM
-  passes, which now end with a report of each SRAM against its window.
+* The flow from synthesis to GDS: the fitted per-layer RC, the clock-tree
+  trim, leaf driver clones against a tree-stage slew target checked before
+  detailed routing, the scan_en tree, hold repair with HB cells and extra
+  hold at the SRAM and input-port registers, and the ECO stage (Vt swaps
+  for setup, slew and hold, applied to a fresh routed database and checked
+  for lost wires).
+* Clock-pin slew (F7 45.3 ps, F8 44.2 ps at TT) and the clock spread
+  within clk (F8 65.2 ps at SS, design review L4).
+* Every sign-off check on F8's layout but the stale views, which are now
+  F8's; check-views passes on them at SS, TT and FF.
+* Runs repeat exactly at 8 threads: F8 and F9 (two clean checkouts of
+  92159e9) wrote the same databases through global route, as F3 did
+  earlier.
 
-Open (each in signoff/pending):
+Open:
 
-* Clock spread within clk, 83.6 ps at SS in F7 against 80 ps. The clones
-  after the trim split nets of the gate tree, and the trim's slew guard
-  sent the SRAM moves back. Commits 6940fd8 and e9ae400 keep both to
-  register and SRAM pins (G13: 63.8 ps at SS and 44.0 ps at FF at the
-  tree stage); the next closure run must route them.
-* Correlation at global route (183 of 200 and 55.8% in F7, 192 and 53.5%
-  in F4). Four attempts are recorded in runs/correlation.rst; the
-  per-layer estimate cannot follow the density-dependent capacitance of
-  the routed block.
-
-Closed since F4: the clock-pin slew (F7 sign-off), hold at FF on the input
-port paths (F7 +3.7 ps), the ECO's hold pass on input-port paths, the scan
-flush of the ICGx8DC SRAM gates, and the hand-off views taken from F7.
+* Stage margins. F8 lost 55.4 ps from global route to its extraction,
+  above the 45 ps margin set from F3, and `make stage-margins` failed.
+  The margin is now 60 ps (0cce9a0); F10, the closure run of that flow,
+  is to show the check passing on a clean build.
+* Correlation at global route (195 of 200 and 54.5% in F8, in
+  signoff/pending). Four attempts are recorded in runs/correlation.rst;
+  the per-layer estimate cannot follow the density-dependent capacitance
+  of the routed block.
 
 ## Release
 
-Release 1.0 is not made. Sign-off passes on F7's layout, but our own
-clock-spread check does not, and main's tree stage has moved on from F7's
-flow. views/ holds the LEF and the Liberty at SS, TT and FF from F7, and
-signoff/sounder.toml compares them with a rebuild (`[[rebuilt]]`). No
-`signoff run --release` has been run on F7 and no second clean rebuild has
-been made. The command that rebuilds any commit from a clean checkout is
-`make signoff SIGNOFF_ARGS=--record`.
+Release 1.0 is not made. It is to come from the closure run of the flow
+with the 60 ps margin: views/ from that run (F8's, the same layout),
+`signoff run signoff/sounder.toml --release` on the release commit's
+build, and a second clean rebuild whose record matches runs/signoff.csv.
+Because correlation stays open, 1.0 will not be signed off. The command
+that rebuilds any commit from a clean checkout is `make signoff
+SIGNOFF_ARGS=--record`.
 
 ## Use
 
@@ -140,13 +132,15 @@ placed netlist, and ends on one count line.
 Stages: `make tech synth floorplan place cts grt route eco final` (each
 stage reruns only when the content of its inputs changes). `make signoff`
 builds the hand-off views and runs the whole sign-off and our own checks on
-the final layout (about 2 h 16 min to GDS on 8 threads in F4, most of it in
-detailed routing, and about 45 min of sign-off and checks). Other targets:
+the final layout (about 2 h 22 min to GDS on 8 threads in F7, most of it in
+detailed routing, and about 40 min of sign-off and checks). Other targets:
 `make views` and `make update-views` (hand-off views, copied into views/ by
 the second), `make check-views`, `make rc-fit` (regenerates
 flow/layer_rc.tcl from an extraction of the routed database), `make
 rc-split` (the correlation error split by layer, length, fanout and
-density), `make hold-buffers` (where the hold cells sit) and `make cases`
+density), `make hold-buffers` (where the hold cells sit), `make port-slack`
+(worst slack per port group), `make stage-times` (time and memory per
+stage) and `make cases`
 (regenerates the test cases). build/ holds every output and is not
 committed.
 
