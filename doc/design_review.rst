@@ -234,7 +234,7 @@ recomputed and found sound. The fixes are in *Sounder plan* and
        in the closure runs (135 and 90 ps from F3, 60 ps for global route
        from F8's 55.4 ps).
      - ``make stage-margins``, ``make stage-margins-bad``
-     - F8 failed at 45 ps (global route +15.3 ps against +5.0 ps extracted); with 60 ps F8's stages come to -9.3, -0.3 and +0.3 ps against +5.0 ps; the bad cases fail
+     - F8 failed at 45 ps (global route +15.3 ps against +5.0 ps extracted); passed at 60 ps on F10 (the same layout): -9.3, -0.3 and +0.3 ps against +5.0 ps; the bad cases fail
    * - L6
      - Correlation at global route: 171 of 200 endpoints and 52.3% of nets
        in F3 against 200 and 95%.

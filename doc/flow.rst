@@ -300,8 +300,8 @@ long nets (NAND2x1 and AO21x1), whose routed wires carry 12% and 27% more
 capacitance than the estimate, and its data path grew by 62 ps. With
 45 ps ``make stage-margins`` failed F8 by 10.4 ps, so the margin is now
 60 ps. On F8's placement the global route stage repairs the same single
-endpoint at 45 and at 60 ps and writes the same database, so F8 passes
-at 60 ps.
+endpoint at 45 and at 60 ps and writes the same database, and F10, the
+clean build of the flow at 60 ps, passed the check with F8's layout.
 
 =============  ======  ===========  ===========  ===========  ===========  ==============
 Stage          Margin  F3 WNS       F4 WNS       F7 WNS       F8 WNS       F8 WNS less

@@ -12,8 +12,10 @@ The figures in this note come from run F8 unless marked otherwise. F8 is
 ``make signoff SIGNOFF_ARGS=--record`` from an empty build folder on a
 clean checkout of commit 92159e9 at STATIONS = 14 (runs/route.rst). Its
 sign-off passed every check but the comparison with the committed views,
-which were F7's; views/ now holds F8's. Older figures name their run (F2 is
-the routed run of the earlier flow at STATIONS = 16).
+which were F7's; views/ now holds F8's. F10, the clean build of the
+current flow (commit 0cce9a0), wrote the same layout and ended SIGNOFF
+PASS, so every F8 figure here is also F10's. Older figures name their run
+(F2 is the routed run of the earlier flow at STATIONS = 16).
 
 Pins
 ----

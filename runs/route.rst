@@ -525,3 +525,37 @@ to repair and wrote the same database as F8.
 Commit 1fa2c3d takes views/ and runs/signoff.csv from F8 and removes the
 clock-spread row from signoff/pending. ``make check-views`` passed on F8
 at SS, TT and FF (worst -1.18 ps on the output arc of ``scan_out[2]``).
+
+F10: the closure run
+--------------------
+
+F10 is ``make signoff SIGNOFF_ARGS=--record`` from an empty build folder on
+a clean checkout of commit 0cce9a0, the flow of F8 with the global-route
+margin at 60 ps. The checkout was fast-forwarded to commit 1740507 during
+detailed routing, before the sign-off step. The commits between change
+only views/, signoff/pending, runs/signoff.csv, doc/, runs/ and the README,
+none of them an input of a stage, and every stage had already run or ran
+on unchanged inputs. Its placement, tree, global-route, routed and final
+databases are F8's, byte for byte, so every layout figure of F8 above holds
+for F10. It ran alone on 8 threads: 2 h 14 min over the stages, 1 h 33 min
+of it in detailed routing (23.2 GB), about 2 h 58 min to the end of our
+own checks.
+
+Sign-off passed every check::
+
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    PASS  slack        36 of 36 items passed, 103 s
+    PASS  clocks       16 of 16 items passed, 301 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS sounder: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+Our own checks passed the stage margins at 60 ps and left correlation
+open, the one row of signoff/pending::
+
+    stage_margins: global_route     60.3       60.0           0.3   (5_1_grt.json globalroute__timing__setup__ws)
+    stage_margins: PASS
+    own checks: 20 passed, 1 open, 0 failed
+
+runs/signoff.csv was written again with the same figures as F8's. The
+lock check had nothing to compare in that folder, and no ``--release``
+run has been made on F10's build yet.

@@ -13,26 +13,24 @@ strip between the receive FFT (north) and the MAC's trigger scheduler
 
 ![Routed layout of F8, cells coloured by unit](runs/routed.png)
 
-The design is not yet signed off. F8 is `make signoff
-SIGNOFF_ARGS=--record` from an empty build folder on a clean checkout of
-commit 92159e9. It routes to GDS with no routing violations, and sign-off
-passed every check except the comparison with the committed views, which
-were still F7's (views/ now holds F8's). Of our own checks, the clock
-spread within clk passed for the first time (65.2 ps at SS against 80 ps),
-correlation at global route stays open (signoff/pending), and the stage
-margins failed at global route, which lost 55.4 ps to the extraction
-against its 45 ps margin (runs/route.rst, section F8). Commit 0cce9a0
-raises that margin to 60 ps; on F8's placement the stage then writes the
-same database, and the closure run of that flow (F10) is under way.
+Sign-off passes on a clean build: F10, `make signoff SIGNOFF_ARGS=--record`
+from an empty build folder on a clean checkout of commit 0cce9a0, ends
+SIGNOFF PASS (28 passed) in both modes at SS, TT and FF. Its checkout was
+moved to commit 1740507, which changes no stage input, before the sign-off
+step. Of our own checks, 20 pass and one is open: correlation at global
+route (195 of 200 endpoints and 54.5% of nets, against 200 and 95%), after
+four recorded attempts (signoff/pending, runs/correlation.rst). The design
+is therefore not signed off as a whole. F10's layout is F8's, byte for
+byte (runs/route.rst, sections F8 and F10).
 
 ## Targets and results
 
-F8 is the run described above; runs/signoff.csv holds the figures that
-its sign-off recorded. F7 is the previous closure run (clean checkout of
-d19c7da, SIGNOFF PASS on its layout after the views were taken from it,
-clock spread open).
+F10 and F8 have the same layout, so one column serves both; F8's sign-off
+differed only in the views it was compared with, and its stage margins
+were read at the old 45 ps. runs/signoff.csv holds the figures that both
+recorded. F7 is the previous closure run (clean checkout of d19c7da).
 
-| Target | Specification | F8 | F7 | Source |
+| Target | Specification | F10 (= F8) | F7 | Source |
 |---|---|---|---|---|
 | clk | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup +16.5 ps at SS, hold +2.2 ps at FF | setup +32.2 ps, hold +3.7 ps | sign-off |
 | clk_mac | 400 MHz, asynchronous | met | met | sign-off |
@@ -48,7 +46,7 @@ clock spread open).
 | Routing, DRC, LVS | clean | 0 router violations, DRC and LVS passed, no net without a wire | the same | sign-off, make check-wires |
 | Mutants, coverage | 26 of 30, 14 of 20 in control; 90% | passed; 100% of lines and branches | passed | sign-off |
 | Correlation at global route | 200 worst endpoints within 25 ps, 95% of nets within 10% | 195 of 200, 54.5% (open) | 183 of 200, 55.8% (open) | make check-rc |
-| Stage margins | never above the extracted WNS before the ECO | failed at 45 ps: global route +15.3 ps against +5.0 ps; -9.3, -0.3 and +0.3 ps at 60 ps | met: -9.3, -1.6, +0.1 ps against +12.7 ps | make stage-margins |
+| Stage margins | never above the extracted WNS before the ECO | met: -9.3, -0.3, +0.3 ps against +5.0 ps (F10; F8 failed at the old 45 ps) | met: -9.3, -1.6, +0.1 ps against +12.7 ps | make stage-margins |
 | Hand-off views | within 5 ps of flat timing; equal to a rebuild | check-views passed at SS, TT and FF; views/ from F8 | passed | make check-views, sign-off |
 
 ## Frozen outline and station count
@@ -84,32 +82,31 @@ Closed:
   for lost wires).
 * Clock-pin slew (F7 45.3 ps, F8 44.2 ps at TT) and the clock spread
   within clk (F8 65.2 ps at SS, design review L4).
-* Every sign-off check on F8's layout but the stale views, which are now
-  F8's; check-views passes on them at SS, TT and FF.
-* Runs repeat exactly at 8 threads: F8 and F9 (two clean checkouts of
-  92159e9) wrote the same databases through global route, as F3 did
-  earlier.
+* Sign-off on a clean build: F10, SIGNOFF PASS, and views/ taken from
+  its layout (F8's), which check-views passes at SS, TT and FF.
+* Stage margins, with global route at 60 ps after F8 lost 55.4 ps there
+  (F10 passes).
+* Runs repeat exactly at 8 threads: F8, F9 and F10 wrote the same
+  databases through global route, and F8 and F10 the same final database.
 
 Open:
 
-* Stage margins. F8 lost 55.4 ps from global route to its extraction,
-  above the 45 ps margin set from F3, and `make stage-margins` failed.
-  The margin is now 60 ps (0cce9a0); F10, the closure run of that flow,
-  is to show the check passing on a clean build.
-* Correlation at global route (195 of 200 and 54.5% in F8, in
+* Correlation at global route (195 of 200 and 54.5% in F10, in
   signoff/pending). Four attempts are recorded in runs/correlation.rst;
   the per-layer estimate cannot follow the density-dependent capacitance
-  of the routed block.
+  of the routed block. It is a recorded miss, so the design is not signed
+  off as a whole.
 
 ## Release
 
-Release 1.0 is not made. It is to come from the closure run of the flow
-with the 60 ps margin: views/ from that run (F8's, the same layout),
-`signoff run signoff/sounder.toml --release` on the release commit's
-build, and a second clean rebuild whose record matches runs/signoff.csv.
-Because correlation stays open, 1.0 will not be signed off. The command
-that rebuilds any commit from a clean checkout is `make signoff
-SIGNOFF_ARGS=--record`.
+Release 1.0 is not made yet. It is to come from F10: views/ already holds
+that layout's views, and what remains is `signoff run
+signoff/sounder.toml --release` on the release commit's build, recorded
+with its verdict, and a second clean checkout of that commit whose
+`record` check matches runs/signoff.csv. Because correlation stays open,
+1.0 will not be signed off, and the `--release` bars, which allow nothing
+open, are expected to fail on that row. The command that rebuilds any
+commit from a clean checkout is `make signoff SIGNOFF_ARGS=--record`.
 
 ## Use
 
