@@ -108,12 +108,18 @@ F10    0cce9a0 (clean  sign-off   +16.5      0           +2.2 ps   0 at global  
        checkout, to    (PASS)     (ext.)     (ext.)      (ext.)    route
        1740507 before
        sign-off)
+R1     82f9c3e (v1.0)  sign-off   +16.5      0           +2.2 ps   (F10's          0      9,269 (55,556 cells)
+       on F10's        --release  (ext.)     (ext.)      (ext.)    layout)
+       build           (PASS)
+F11    82f9c3e (v1.0,  running    not read   not read    not read  not read        not    not read
+       clean                                                                       read
+       checkout)
 =====  ==============  =========  =========  ==========  ========  ==============  =====  =========================
 
 Records: placement.rst (P1 to P3), cts_stock.rst (C0), cts_trunk.rst (C1 to
 C3; C1 and C3 stopped on the hold buffer limit and are in the record
 only), cts_round2.rst (C4 to C8; C5 to C7 are in the record only),
-route.rst (F1 to F5b, F7 to F10), stations.rst (C1, S14), cts_round3.rst (T1, T2, C5,
+route.rst (F1 to F5b, F7 to F10), release.rst (R1, F11), stations.rst (C1, S14), cts_round3.rst (T1, T2, C5,
 C7), correlation.rst (attempts on F2's extraction and the split of F3),
 cts_round4.rst (E1, G1 to G7, P4), clock_slew.rst (G8 to G13, S1 to S3, F6, F7's tree).
 

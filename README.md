@@ -13,11 +13,12 @@ strip between the receive FFT (north) and the MAC's trigger scheduler
 
 ![Routed layout of F8, cells coloured by unit](runs/routed.png)
 
-Release 1.0 (tag v1.0) is made from F10's layout and is **not signed
-off**: correlation at global route, one of our own checks, is open at 195
-of 200 endpoints and 54.5% of nets (F10), against 200 and 95%. `signoff
-run --release` allows nothing open; its verdict on the release build is
-given under Release below, with the clean rebuild of the release commit.
+Release 1.0 (commit 82f9c3e, tag v1.0) is made from F10's layout. It
+passes sign-off, the release bars included: `signoff run --release` on its
+build ends SIGNOFF PASS (R1, runs/release.rst). It is **not signed off as
+a whole**, because one requirement that sign-off does not judge is unmet:
+correlation at global route, one of our own checks, is open at 195 of 200
+endpoints and 54.5% of nets (F10), against 200 and 95%.
 
 Sign-off passes on a clean build: F10, `make signoff SIGNOFF_ARGS=--record`
 from an empty build folder on a clean checkout of commit 0cce9a0, ends
@@ -104,25 +105,25 @@ Open:
 
 ## Release
 
-Release 1.0 is the commit tagged v1.0. It changes no stage input against
-F10's commits (0cce9a0 and 1740507), so its build is F10's layout:
+Release 1.0 is commit 82f9c3e, tagged v1.0. It changes no stage input
+against F10's commits (0cce9a0 and 1740507), so its build is F10's layout:
 views/ holds that layout's LEF and Liberty at SS, TT and FF, and
 runs/signoff.csv the figures that F8 and F10 recorded.
 
-1.0 is not signed off. Open row, with its figure:
+| Run | What | Verdict |
+|---|---|---|
+| R1 | `signoff run signoff/sounder.toml --release` on F10's build, checkout at 82f9c3e | SIGNOFF PASS, 29 passed (record included); lock compared by `signoff lock` at 82f9c3e: LOCK PASS |
+| F11 | second clean checkout of 82f9c3e, empty build folder, `make signoff` | running; its `record` check against runs/signoff.csv is still to come |
+
+1.0 is not signed off as a whole. Open row, with its figure:
 
 | Row | Figure | Bar |
 |---|---|---|
-| correlation (own check, signoff/pending) | 195 of 200 endpoints within 25 ps, 54.5% of nets within 10% (F10) | 200 and 95% |
+| correlation (own check, signoff/pending; the release bars do not read it) | 195 of 200 endpoints within 25 ps, 54.5% of nets within 10% (F10) | 200 and 95% |
 
-Two runs are still to be recorded for this release, in runs/release.rst:
-`signoff run signoff/sounder.toml --release` on the release commit's
-build, whose bars allow nothing open and so are expected to fail on the
-correlation row, and a second clean checkout of the release commit with an
-empty build folder, whose `make signoff` must pass the `record` check
-against runs/signoff.csv. The command that rebuilds any commit from a
-clean checkout is `make signoff` (`SIGNOFF_ARGS=--record` writes
-runs/signoff.csv anew instead of comparing with it).
+The command that rebuilds any commit from a clean checkout is `make
+signoff` (`SIGNOFF_ARGS=--record` writes runs/signoff.csv anew instead of
+comparing with it).
 
 ## Use
 
