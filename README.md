@@ -146,8 +146,9 @@ placed netlist, and ends on one count line.
 Stages: `make tech synth floorplan place cts grt route eco final` (each
 stage reruns only when the content of its inputs changes). `make signoff`
 builds the hand-off views and runs the whole sign-off and our own checks on
-the final layout (about 2 h 22 min to GDS on 8 threads in F7, most of it in
-detailed routing, and about 40 min of sign-off and checks). Other targets:
+the final layout (F10, alone on 8 threads: 2 h 14 min over the stages,
+1 h 33 min of it in detailed routing at 23.2 GB, and about 2 h 58 min to
+the end of our own checks). Other targets:
 `make views` and `make update-views` (hand-off views, copied into views/ by
 the second), `make check-views`, `make rc-fit` (regenerates
 flow/layer_rc.tcl from an extraction of the routed database), `make
