@@ -111,8 +111,8 @@ F10    0cce9a0 (clean  sign-off   +16.5      0           +2.2 ps   0 at global  
 R1     82f9c3e (v1.0)  sign-off   +16.5      0           +2.2 ps   (F10's          0      9,269 (55,556 cells)
        on F10's        --release  (ext.)     (ext.)      (ext.)    layout)
        build           (PASS)
-F11    82f9c3e (v1.0,  running    not read   not read    not read  not read        not    not read
-       clean                                                                       read
+F11    82f9c3e (v1.0,  sign-off   +16.5      0           +2.2 ps   0 at global     0      9,269 (55,556 cells)
+       clean           (PASS)     (ext.)     (ext.)      (ext.)    route
        checkout)
 =====  ==============  =========  =========  ==========  ========  ==============  =====  =========================
 

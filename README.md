@@ -15,7 +15,8 @@ strip between the receive FFT (north) and the MAC's trigger scheduler
 
 Release 1.0 (commit 82f9c3e, tag v1.0) is made from F10's layout. It
 passes sign-off, the release bars included: `signoff run --release` on its
-build ends SIGNOFF PASS (R1, runs/release.rst). It is **not signed off as
+build ends SIGNOFF PASS (R1), and a clean rebuild of the commit (F11)
+ends SIGNOFF PASS with the recorded figures (runs/release.rst). It is **not signed off as
 a whole**, because one requirement that sign-off does not judge is unmet:
 correlation at global route, one of our own checks, is open at 195 of 200
 endpoints and 54.5% of nets (F10), against 200 and 95%.
@@ -93,7 +94,11 @@ Closed:
 * Stage margins, with global route at 60 ps after F8 lost 55.4 ps there
   (F10 passes).
 * Runs repeat exactly at 8 threads: F8, F9 and F10 wrote the same
-  databases through global route, and F8 and F10 the same final database.
+  databases through global route, and F8, F10 and F11 the same final
+  database.
+* Release 1.0 (82f9c3e, v1.0): the release bars pass on its build (R1),
+  and a clean rebuild of it (F11) passes sign-off with the recorded
+  figures (runs/release.rst).
 
 Open:
 
@@ -113,7 +118,7 @@ runs/signoff.csv the figures that F8 and F10 recorded.
 | Run | What | Verdict |
 |---|---|---|
 | R1 | `signoff run signoff/sounder.toml --release` on F10's build, checkout at 82f9c3e | SIGNOFF PASS, 29 passed (record included); lock compared by `signoff lock` at 82f9c3e: LOCK PASS |
-| F11 | second clean checkout of 82f9c3e, empty build folder, `make signoff` | running; its `record` check against runs/signoff.csv is still to come |
+| F11 | second clean checkout of 82f9c3e, empty build folder, `make signoff` (2 h 55 min on 8 threads) | SIGNOFF PASS, 29 passed; `record` passed 17 of 17 against runs/signoff.csv; databases F10's byte for byte; own checks 20 passed, 1 open (correlation), 0 failed |
 
 1.0 is not signed off as a whole. Open row, with its figure:
 
