@@ -47,7 +47,7 @@ final           6_1 fill and merge, 6_report          F7   3 min 10 s    2,635 M
 ==============  ====================================  ===  ============  ===========  ========
 
 F7 took 2 h 17 min over these stages, 2 h 22 min to GDS with the ECO
-(about 3 min in three sessions, which print no time line), and about
+(about 3 min in three sessions, which F7's logs did not time), and about
 40 min more for sign-off and our own checks. Detailed route is most of the
 time and all of the memory, and it is the only stage that keeps its
 8 threads busy. Yosys runs on one thread. A machine of 47 GB cannot hold

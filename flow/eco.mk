@@ -10,11 +10,16 @@ ECO_INPUTS = $(RESULTS)/5_3_fillcell.odb $(REPORTS)/5_route_drc.rpt flow/config.
 # Setup is repaired to zero slack by Vt swaps alone (flow/eco.tcl).
 ECO_SETTINGS = NUM_CORES=8 ECO_SDC=$(CURDIR)/constraints/func.sdc ECO_SETUP_MARGIN=0 ECO_HOLD_SETUP_ROOM=30
 
+# ORFS's run target starts openroad without the time wrapper of its stages,
+# so we hand it an OPENROAD_CMD behind TIME_CMD. Each ECO log then ends on
+# the elapsed-time line that make stage-times reads.
+ECO_RUN = $(ORFS) $(ECO_SETTINGS) 'OPENROAD_CMD=$$(TIME_CMD) $$(OPENROAD_EXE) -exit $$(OPENROAD_ARGS)'
+
 eco: route
 	$(call stage,eco,$(ECO_INPUTS), \
-	  $(ORFS) $(ECO_SETTINGS) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract run && \
-	  $(ORFS) $(ECO_SETTINGS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_choose run && \
-	  $(ORFS) $(ECO_SETTINGS) RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_4_eco run && \
+	  $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract run && \
+	  $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_choose run && \
+	  $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_4_eco run && \
 	  cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb)
 
 # WIRES

@@ -36,6 +36,9 @@ step signoff-function signoff_partial signoff run signoff/sounder.toml \
 step xcheck make --no-print-directory xcheck
 step xcheck-bad make --no-print-directory xcheck-bad
 
+# RUN TIME
+step stage-times-bad make --no-print-directory stage-times-bad
+
 # FLOW THROUGH PLACEMENT
 step place make --no-print-directory place
 step check-cells make --no-print-directory check-cells

@@ -1,5 +1,5 @@
 .PHONY: clock-skew clock-skew-bad sram-hold sram-hold-bad stage-margins stage-margins-bad check-floorplan-routed \
-	check-floorplan-routed-bad clock-slew-table stage-times port-slack
+	check-floorplan-routed-bad clock-slew-table stage-times stage-times-bad port-slack
 
 # SIGN-OFF DATABASE AND PARASITICS
 # Our own post-route timing reads the database that signoff/sounder.toml
@@ -175,5 +175,21 @@ port-slack:
 
 # RUN TIME
 # Wall clock, processor use and peak memory of each stage, from the ORFS logs.
+STAGE_TIMES = $(PYTHON) scripts/stage_times.py
+
 stage-times:
-	$(PYTHON) scripts/stage_times.py $(RUN_DIR)/logs/asap7/sounder/base
+	$(STAGE_TIMES) $(RUN_DIR)/logs/asap7/sounder/base
+
+# An empty log folder, then one in which every step is timed but the ECO's
+# last, as the ECO logs were before flow/eco.mk wrapped them in ORFS's timer.
+STAGE_LOGS_BAD = $(RUN_DIR)/bad/stage_logs
+
+stage-times-bad:
+	rm -rf $(STAGE_LOGS_BAD)
+	mkdir -p $(STAGE_LOGS_BAD)
+	scripts/expect_fail.sh stage-times-bad 'FAIL .*/1_1_yosys_canonicalize\.log is missing' -- \
+	  $(STAGE_TIMES) $(STAGE_LOGS_BAD)
+	for step in $$($(STAGE_TIMES) --steps); do cp tests/cases/step_timed.txt $(STAGE_LOGS_BAD)/$$step.log; done
+	cp tests/cases/eco_untimed.txt $(STAGE_LOGS_BAD)/5_4_eco.log
+	scripts/expect_fail.sh stage-times-bad 'FAIL no elapsed-time line in .*/5_4_eco\.log' -- \
+	  $(STAGE_TIMES) $(STAGE_LOGS_BAD)

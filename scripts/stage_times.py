@@ -10,6 +10,7 @@ STAGES = [
     ("clock tree", ["4_1_cts"]),
     ("global route", ["5_1_grt"]),
     ("detailed route", ["5_2_route", "5_3_fillcell"]),
+    ("ECO", ["5_4_eco_extract", "5_4_eco_choose", "5_4_eco"]),
     ("final", ["6_1_fill", "6_1_merge", "6_report"]),
 ]
 
@@ -45,8 +46,11 @@ def clock(seconds):
 
 
 def main():
+    if sys.argv[1:] == ["--steps"]:
+        print(" ".join(step for _, steps in STAGES for step in steps))
+        return
     if len(sys.argv) != 2:
-        raise SystemExit("usage: stage_times.py LOG_DIR")
+        raise SystemExit("usage: stage_times.py LOG_DIR | --steps")
     log_dir = Path(sys.argv[1])
     total = 0.0
     thread_counts = set()
