@@ -54,6 +54,10 @@ unset_case_analysis [get_ports scan_en]
 repair_design -verbose
 set_case_analysis 0 [get_ports scan_en]
 
+# DRIVE LIMIT
+source $::env(FLOW_DIR)/drive_limit.tcl
+drive_limit_repair tree -placement
+
 # SETUP
 # The stage ends with its margin of setup slack at the slow corner.
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns 100 -verbose

@@ -1,5 +1,9 @@
 set_case_analysis 0 [get_ports scan_en]
 
+# DRIVE LIMIT
+source $::env(FLOW_DIR)/drive_limit.tcl
+drive_limit_repair placement -placement
+
 # SETUP MARGIN
 # Placement ends with its stage margin of setup slack at the slow corner, so
 # that the clock tree and routing start from it (flow/margins.txt).
