@@ -132,13 +132,13 @@ early: place
 
 # CLOCK TREE
 CTS_INPUTS = $(RESULTS)/3_place.odb flow/config.mk flow/cts.mk flow/cts.tcl flow/cts_gates.tcl flow/cts_trunk.tcl flow/sram_map.tcl flow/cts_split.tcl flow/cts_sinks.tcl flow/cts_clone.tcl flow/cts_skew.tcl flow/scan_order.tcl \
-	flow/cts_repair.tcl flow/drive_limit.tcl flow/cts_hold.tcl flow/cts_report.tcl flow/margins.txt constraints
+	flow/cts_repair.tcl flow/place.mk flow/drive_limit.tcl flow/cts_hold.tcl flow/cts_report.tcl flow/margins.txt constraints
 
 cts: place
 	$(call stage,cts,$(CTS_INPUTS), $(ORFS) do-cts)
 
 # GLOBAL ROUTE
-GRT_INPUTS = $(RESULTS)/4_cts.odb flow/config.mk flow/route.mk flow/drive_limit.tcl flow/post_grt.tcl flow/margins.txt
+GRT_INPUTS = $(RESULTS)/4_cts.odb flow/config.mk flow/route.mk flow/place.mk flow/drive_limit.tcl flow/post_grt.tcl flow/margins.txt
 
 grt: cts
 	$(call stage,grt,$(GRT_INPUTS), $(ORFS) SETUP_SLACK_MARGIN=$(call margin,global_route) do-5_1_grt)

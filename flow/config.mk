@@ -24,12 +24,6 @@ export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# DRIVE LIMIT
-# Wire capacitance in fF that a driver of each size class may keep after
-# the repairs at placement, after the tree and at global route
-# (flow/drive_limit.tcl, doc/flow.rst).
-export DRIVE_WIRE_LIMIT = x1 4.0 x2 7.7 x3 8.9 x4 17.4
-
 # STAGES
 include $(FLOW_DIR)/floorplan.mk
 include $(FLOW_DIR)/place.mk

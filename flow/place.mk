@@ -8,3 +8,9 @@ export POST_RESIZE_TCL               = $(FLOW_DIR)/post_resize.tcl
 export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/post_place.tcl
 export TNS_END_PERCENT               = 100
 export PLACE_MAX_FANOUT             = 24
+
+# DRIVE LIMIT
+# Wire capacitance in fF that a driver of each size class may keep after
+# the repairs at placement, after the tree and at global route
+# (flow/drive_limit.tcl, doc/flow.rst).
+export DRIVE_WIRE_LIMIT = x1 4.0 x2 7.7 x3 8.9 x4 17.4
