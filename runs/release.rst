@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 82f9c3e, tagged v1.0. Against F10's commits (0cce9a0,
+Release 1.0 is commit 82f9c3e. Against F10's commits (0cce9a0,
 with its checkout moved to 1740507 before the sign-off step) it changes
 only the README, doc/ and runs/, none of them an input of a stage, so its
 layout is F10's, which is F8's byte for byte (runs/route.rst).
@@ -61,7 +61,7 @@ F11: a clean rebuild of the release commit
 ------------------------------------------
 
 F11 is ``make signoff`` from an empty build folder on a second clean
-checkout of 82f9c3e (cloned at v1.0, build/ a link to a new folder). It
+checkout of 82f9c3e (build/ a link to a new folder). It
 ran on 8 threads, beside R1 in its first 25 minutes and beside a CI run
 on a clean clone of 3ddcc04 (18 min 31 s, passed) from global route into
 detailed routing. It took 2 h 55 min 09 s wall time to the end of our own checks,

@@ -13,7 +13,7 @@ strip between the receive FFT (north) and the MAC's trigger scheduler
 
 ![Routed layout of F8, cells coloured by unit](runs/routed.png)
 
-Release 1.0 (commit 82f9c3e, tag v1.0) is made from F10's layout. It
+Release 1.0 (commit 82f9c3e) is made from F10's layout. It
 passes sign-off, the release bars included: `signoff run --release` on its
 build ends SIGNOFF PASS (R1), and a clean rebuild of the commit (F11)
 ends SIGNOFF PASS with the recorded figures (runs/release.rst). It is **not signed off as
@@ -96,7 +96,7 @@ Closed:
 * Runs repeat exactly at 8 threads: F8, F9 and F10 wrote the same
   databases through global route, and F8, F10 and F11 the same final
   database.
-* Release 1.0 (82f9c3e, v1.0): the release bars pass on its build (R1),
+* Release 1.0 (commit 82f9c3e): the release bars pass on its build (R1),
   and a clean rebuild of it (F11) passes sign-off with the recorded
   figures (runs/release.rst).
 
@@ -110,7 +110,7 @@ Open:
 
 ## Release
 
-Release 1.0 is commit 82f9c3e, tagged v1.0. It changes no stage input
+Release 1.0 is commit 82f9c3e. It changes no stage input
 against F10's commits (0cce9a0 and 1740507), so its build is F10's layout:
 views/ holds that layout's LEF and Liberty at SS, TT and FF, and
 runs/signoff.csv the figures that F8 and F10 recorded.
