@@ -108,10 +108,10 @@ F10    0cce9a0 (clean  sign-off   +16.5      0           +2.2 ps   0 at global  
        checkout, to    (PASS)     (ext.)     (ext.)      (ext.)    route
        1740507 before
        sign-off)
-R1     82f9c3e (v1.0)  sign-off   +16.5      0           +2.2 ps   (F10's          0      9,269 (55,556 cells)
+R1     82f9c3e (1.0)   sign-off   +16.5      0           +2.2 ps   (F10's          0      9,269 (55,556 cells)
        on F10's        --release  (ext.)     (ext.)      (ext.)    layout)
        build           (PASS)
-F11    82f9c3e (v1.0,  sign-off   +16.5      0           +2.2 ps   0 at global     0      9,269 (55,556 cells)
+F11    82f9c3e (1.0,   sign-off   +16.5      0           +2.2 ps   0 at global     0      9,269 (55,556 cells)
        clean           (PASS)     (ext.)     (ext.)      (ext.)    route
        checkout)
 =====  ==============  =========  =========  ==========  ========  ==============  =====  =========================
