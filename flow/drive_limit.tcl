@@ -58,7 +58,34 @@ proc drive_sizes {master} {
   return $drive_size_cache($master)
 }
 
+# Nets of the clock network, traced from the clock ports through buffers,
+# inverters and clock gates. The timer's own clock flag misses some of the
+# tree's nets, and a buffer there moves the latency of its registers.
+proc drive_clock_nets {} {
+  set found [dict create]
+  set queue {}
+  foreach port {clk clk_mac} {
+    lappend queue [get_nets [[[[ord::get_db_block] findBTerm $port] getNet] getName]]
+  }
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    set name [get_full_name $net]
+    if {[dict exists $found $name]} continue
+    dict set found $name 1
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set master [get_property [get_cells -of_objects $pin] ref_name]
+      if {![regexp {^(BUF|INV|ICG|CKINV|HB)} $master]} continue
+      foreach output [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+        set next [get_nets -quiet -of_objects $output]
+        if {$next ne ""} { lappend queue $next }
+      }
+    }
+  }
+  return $found
+}
+
 proc drive_limit_repair {stage estimate} {
+  set clock_nets [drive_clock_nets]
   set limits $::env(DRIVE_WIRE_LIMIT)
   set scene [sta::cmd_scene]
   estimate_parasitics $estimate
@@ -69,7 +96,7 @@ proc drive_limit_repair {stage estimate} {
     set stuck {}
     foreach net [get_nets *] {
       set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
-      if {[llength $drivers] != 1 || [get_property [lindex $drivers 0] is_clock]} continue
+      if {[llength $drivers] != 1 || [dict exists $clock_nets [get_full_name $net]]} continue
       set wire [expr {[$net wire_capacitance $scene max] * 1e15}]
       set inst [get_cells -of_objects [lindex $drivers 0]]
       set master [get_property $inst ref_name]

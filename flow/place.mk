@@ -13,4 +13,4 @@ export PLACE_MAX_FANOUT             = 24
 # Wire capacitance in fF that a driver of each size class may keep after
 # the repairs at placement, after the tree and at global route
 # (flow/drive_limit.tcl, doc/flow.rst).
-export DRIVE_WIRE_LIMIT = x1 4.0 x2 7.7 x3 8.9 x4 17.4
+export DRIVE_WIRE_LIMIT = x1 4.0 x2 7.7 x3 11.3 x4 17.5

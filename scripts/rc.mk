@@ -10,7 +10,7 @@ RC_LIBS      = $(foreach vt,LVT RVT SLVT,$(addprefix $(TECH_DIR)/lib/NLDM/asap7s
 	AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
 	SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz)) $(TECH_DIR)/lib/NLDM/fakeram_256x64.lib
 
-.PHONY: rc-fit rc-split check-rc check-rc-bad
+.PHONY: rc-fit rc-split check-rc check-rc-bad drive-rule
 
 # EXTRACTION AND ROUTED LENGTHS
 $(RC_DIR)/extracted.spef $(RC_DIR)/net_layers.tsv &: $(RC_ROUTED_DB) scripts/extract_rc.tcl
@@ -80,3 +80,11 @@ check-rc-bad: $(RC_LENGTHS)
 	scripts/expect_fail.sh check-rc-bad 'FAIL .*rc_split_bad.tsv:7: cannot parse' -- \
 	  $(PYTHON) scripts/rc_split.py --layout tests/cases/rc_split_bad.tsv --lengths $(RC_LENGTHS) \
 	  --estimate $(RC_DIR)/grt_layers.tsv --spef $(SIGNOFF_SPEF_SLOW) --rc $(RC_FILES)
+
+# DRIVE LIMIT
+# The wire capacitance that each size class may drive (DRIVE_WIRE_LIMIT in
+# flow/place.mk), for doc/flow.rst: 10 ps a stage at a 25% estimate error.
+drive-rule: tech
+	$(PYTHON) scripts/drive_rule.py --liberty $(filter-out %/fakeram_256x64.lib,$(RC_LIBS)) --layer-rc $(LAYER_RC) \
+	  --dont-use flow/cells/dont_use.txt --scan flow/cells/scan.txt --budget 10 --error 0.25 --pin-load 1.5 \
+	  --rst doc/drive_rule.inc
