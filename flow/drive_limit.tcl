@@ -69,6 +69,7 @@ proc drive_clock_nets {} {
   }
   while {[llength $queue] > 0} {
     set queue [lassign $queue net]
+    if {$net eq "" || $net eq "NULL"} continue
     set name [get_full_name $net]
     if {[dict exists $found $name]} continue
     dict set found $name 1
