@@ -206,6 +206,7 @@ include model/cases.mk
 include tb/xcheck.mk
 include tb/scan.mk
 include scripts/post_route.mk
+include scripts/drive.mk
 include scripts/rc.mk
 include scripts/views.mk
 include flow/eco.mk

@@ -268,6 +268,49 @@ Every fit and figure above comes from F2 and is checked on F2 itself. F3
 is the first run whose stages estimate with the committed fit, and
 ``make check-rc`` on F3 will be the first check on another layout.
 
+Drive limit
+-----------
+
+The global-route estimate reads the wire capacitance of a net to within
+a few tens of percent, and what that error costs depends on the driver.
+A stage moves by the driver's delay slope plus the next stage's share of
+its slew slope for each femtofarad that the estimate misses. At SS an x1
+cell has slopes of about 5 and 11 ps/fF, and the next stage takes about a
+quarter of a slew change (0.24 ps/ps, the 90th percentile of the cells),
+so an x1 stage moves by up to 10 ps/fF. F8's worst path lost 23 and 19 ps
+at a NAND2x1 and an AO21x1 whose long nets extracted 1.6 and 3.2 fF over
+their estimate.
+
+We bound each stage's share of the error at 10 ps, so that a path with
+two long stages stays inside the 25 ps of the endpoint target, for a wire
+capacitance that extracts 25% over its estimate. With the committed
+per-layer RC, the 5th percentile of the estimate over the extraction is
+0.814 on the nets over 20 um (F2), so the estimate reads at most 23%
+light on 95% of them. The limit of each size class is then the budget
+over the error and the class's stage slope (90th percentile of its
+cells), as ``make drive-rule`` computes from the SS Liberty of the cells
+the flow may use and the signal wire of flow/layer_rc.tcl:
+
+.. include:: drive_rule.inc
+
+The length limit is the wire limit at the estimate's average 0.174 fF/um,
+and the slews are at the wire limit plus 1.5 fF of pins, with a 40 ps
+input. An x1 cell may keep 4.0 fF, about 23 um. ``DRIVE_WIRE_LIMIT`` in
+flow/place.mk holds the four wire limits, and flow/drive_limit.tcl holds
+every driver to its class at three points: after repair_design at
+placement, after repair_design in the tree stage, and after the global
+route stage's own repairs (flow/post_grt.tcl), each on that stage's
+estimate. A driver over its limit goes to the smallest larger size of the
+same cell and Vt whose limit holds the wire. Where no larger size holds
+it, the net is buffered by the resizer's net repair at the length whose
+wire fits the driver's limit. Tie cells, hold cells and the clock network
+are left alone. The clock network is traced from the clock ports through
+buffers, inverters and clock gates, because the timer flags no net behind
+a clock gate as a clock, and the first trial buffered those nets
+(runs/drive.rst). At global route the stage's setup and hold repair runs again
+after the resizing, and 5_1_grt_drive.rpt gives the slack that the stage
+ends with, since the stage's metrics are written before the hook.
+
 Stage setup margins
 -------------------
 
@@ -575,3 +618,6 @@ Not shown yet
   can cover go back to the tree and global-route stages.
 * A global-route estimate within the correlation targets (see Per-layer
   RC).
+* A routed run with the drive limit. The limit is judged at placement,
+  the tree stage and global route so far (runs/drive.rst), and the stage
+  margins still come from the runs without it.

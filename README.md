@@ -21,14 +21,17 @@ a whole**, because one requirement that sign-off does not judge is unmet:
 correlation at global route, one of our own checks, is open at 195 of 200
 endpoints and 54.5% of nets (F10), against 200 and 95%.
 
-Sign-off passes on a clean build: F10, `make signoff SIGNOFF_ARGS=--record`
-from an empty build folder on a clean checkout of commit 0cce9a0, ends
-SIGNOFF PASS (28 passed) in both modes at SS, TT and FF. Its checkout was
-moved to commit 1740507, which changes no stage input, before the sign-off
-step. Of our own checks, 20 pass and one is open: correlation at global
-route, after four recorded attempts (signoff/pending,
-runs/correlation.rst). The design is therefore not signed off as a whole.
-F10's layout is F8's, byte for byte (runs/route.rst, sections F8 and F10).
+Main has moved on from 1.0 and **does not rebuild F10's layout**. Its flow
+adds the drive limit (doc/flow.rst, section *Drive limit*): every driver
+keeps at most the wire capacitance that its size class may drive on the
+estimate, by upsizing or buffering at placement, after the tree and at
+global route. It is meant to remove the loss of setup from global route
+to the extraction that set the 60 ps global-route margin. The limit has
+been run to global route in trials (runs/drive.rst), not yet through
+detailed routing, so no figure of the table below comes from main's flow,
+and a clean `make signoff` of main is not expected to pass `record`
+against runs/signoff.csv, which holds F10's figures. Release 1.1 will be
+made from a clean build of main once a routed run has shown the limit.
 
 ## Targets and results
 
@@ -102,6 +105,16 @@ Closed:
 
 Open:
 
+* The drive limit in a routed run. Trials to global route are recorded in
+  runs/drive.rst. Still to run: a routed trial with `make check-rc` and
+  `make stage-margins` on it, the stage margins re-derived from the routed
+  runs of this flow, the closure run of release 1.1 (`make signoff
+  SIGNOFF_ARGS=--record` from an empty build folder) and its `--release`
+  run.
+* The analysis of 1.0's worst extracted paths (`make drive-report` on
+  F12, a rebuild of 1.0). F12 had not finished detailed routing when the
+  records were written, so its stage table and the cell count per repair
+  step are still to come.
 * Correlation at global route (195 of 200 and 54.5% in F10, in
   signoff/pending). Four attempts are recorded in runs/correlation.rst;
   the per-layer estimate cannot follow the density-dependent capacitance
@@ -143,7 +156,8 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the model self-test and case check, `signoff run
 signoff/sounder.toml --only lock,design,bench,coverage,mutants`, the
-four-state Icarus run, the flow through placement, the checks on the
+four-state Icarus run, the stage-time check on a bad log, the flow
+through placement (with the drive limit), the checks on the
 placed design (each also shown failing on a bad input), `signoff run
 --early` on the placed database and the scan shift simulation on the
 placed netlist, and ends on one count line.
@@ -160,7 +174,10 @@ flow/layer_rc.tcl from an extraction of the routed database), `make
 rc-split` (the correlation error split by layer, length, fanout and
 density), `make hold-buffers` (where the hold cells sit), `make port-slack`
 (worst slack per port group), `make stage-times` (time and memory per
-stage) and `make cases`
+stage, the ECO included), `make drive-rule` (regenerates the drive-limit
+table of doc/flow.rst from the Liberty), `make drive-report` (the worst
+extracted paths stage by stage against global route, nets by length and
+drive, and the cells of each repair step) and `make cases`
 (regenerates the test cases). build/ holds every output and is not
 committed.
 
