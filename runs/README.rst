@@ -114,12 +114,22 @@ R1     82f9c3e (1.0)   sign-off   +16.5      0           +2.2 ps   (F10's       
 F11    82f9c3e (1.0,   sign-off   +16.5      0           +2.2 ps   0 at global     0      9,269 (55,556 cells)
        clean           (PASS)     (ext.)     (ext.)      (ext.)    route
        checkout)
+F12    82f9c3e (1.0,   detailed   +60.3      0           +6.5 ps   0 at global     not    9,383 (59,477 cells at
+       clean           route      (GRT)                  (GRT)     route           read   global route)
+       checkout)
+D1,    406a67f         own CTS    +70.9,     0           +5.6,     not run         not    9,143 and 8,980 after
+D2                     stage      +86.3                  +4.1 ps                   run    the tree (57,487 and
+                                                                                          56,926 cells)
+D3     dfa6bb6,        own CTS    +93.0      0           +8.4 ps   not read        not    9,121 after the tree
+       0588070         stage                                                       run    (57,461 cells)
+D4     dfa6bb6,        own CTS    +90.5      0           +7.8 ps   not read        not    8,983 after the tree
+       0588070         stage                                                       run    (56,940 cells)
 =====  ==============  =========  =========  ==========  ========  ==============  =====  =========================
 
 Records: placement.rst (P1 to P3), cts_stock.rst (C0), cts_trunk.rst (C1 to
 C3; C1 and C3 stopped on the hold buffer limit and are in the record
 only), cts_round2.rst (C4 to C8; C5 to C7 are in the record only),
-route.rst (F1 to F5b, F7 to F10), release.rst (R1, F11), stations.rst (C1, S14), cts_round3.rst (T1, T2, C5,
+route.rst (F1 to F5b, F7 to F10), release.rst (R1, F11), drive.rst (F12, D1 to D4), stations.rst (C1, S14), cts_round3.rst (T1, T2, C5,
 C7), correlation.rst (attempts on F2's extraction and the split of F3),
 cts_round4.rst (E1, G1 to G7, P4), clock_slew.rst (G8 to G13, S1 to S3, F6, F7's tree).
 
