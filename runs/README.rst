@@ -114,9 +114,9 @@ R1     82f9c3e (1.0)   sign-off   +16.5      0           +2.2 ps   (F10's       
 F11    82f9c3e (1.0,   sign-off   +16.5      0           +2.2 ps   0 at global     0      9,269 (55,556 cells)
        clean           (PASS)     (ext.)     (ext.)      (ext.)    route
        checkout)
-F12    82f9c3e (1.0,   detailed   +60.3      0           +6.5 ps   0 at global     not    9,383 (59,477 cells at
-       clean           route      (GRT)                  (GRT)     route           read   global route)
-       checkout)
+F12    82f9c3e (1.0,   ECO        +5.0       0           -2.0 ps   0 at global     0      9,383 (59,477 cells at
+       clean           extrac-    (ext.)                 (ext.)    route                  global route)
+       checkout)       tion
 D1,    406a67f         own CTS    +70.9,     0           +5.6,     not run         not    9,143 and 8,980 after
 D2                     stage      +86.3                  +4.1 ps                   run    the tree (57,487 and
                                                                                           56,926 cells)

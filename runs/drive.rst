@@ -30,10 +30,22 @@ Tree WNS, hold, hold cells          +89.7 ps,    +89.7 ps,
 Tree spread SS                      63.8 ps      63.8 ps
 Global-route WNS, hold              +60.3 ps,    +60.3 ps,
                                     +6.5 ps      +6.5 ps
+Detailed-route violations           0            0
+Extracted WNS, hold before the ECO  +5.0 ps,     +5.0 ps,
+                                    -2.0 ps      -2.0 ps
 ==================================  ===========  ===========
 
 F12's stages ran slower than F10's because the trials shared the
-machine (the tree stage took 58 min 55 s against 19 min in F7).
+machine: the tree stage took 58 min 55 s against 19 min in F7, and
+detailed routing 3 h 33 min at 24.0 GB against 1 h 33 min. Its ECO report
+reads as F10's::
+
+    before: setup WNS 4.973 ps and TNS 0.000 ps at SS, hold WNS -2.025 ps at FF, 20 slew and 0 capacitance violations
+
+``make drive-report`` on F12's routed database and its extraction, the
+stage-by-stage table of the 200 worst extracted endpoints against global
+route and the cell count of each repair step, had not run when this
+record was written.
 
 Drivers over the limit in 1.0
 -----------------------------
