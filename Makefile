@@ -138,7 +138,7 @@ cts: place
 	$(call stage,cts,$(CTS_INPUTS), $(ORFS) do-cts)
 
 # GLOBAL ROUTE
-GRT_INPUTS = $(RESULTS)/4_cts.odb flow/config.mk flow/route.mk flow/place.mk flow/drive_limit.tcl flow/post_grt.tcl flow/margins.txt
+GRT_INPUTS = $(RESULTS)/4_cts.odb flow/config.mk flow/route.mk flow/margins.txt
 
 grt: cts
 	$(call stage,grt,$(GRT_INPUTS), $(ORFS) SETUP_SLACK_MARGIN=$(call margin,global_route) do-5_1_grt)

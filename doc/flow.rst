@@ -297,19 +297,19 @@ The length limit is the wire limit at the estimate's average 0.174 fF/um,
 and the slews are at the wire limit plus 1.5 fF of pins, with a 40 ps
 input. An x1 cell may keep 4.0 fF, about 23 um. ``DRIVE_WIRE_LIMIT`` in
 flow/place.mk holds the four wire limits, and flow/drive_limit.tcl holds
-every driver to its class at three points: after repair_design at
-placement, after repair_design in the tree stage, and after the global
-route stage's own repairs (flow/post_grt.tcl), each on that stage's
-estimate. A driver over its limit goes to the smallest larger size of the
+every driver to its class after repair_design at placement and after
+repair_design in the tree stage, each on that stage's estimate. A third
+point, after the global route stage's own repairs, ran as a hook in
+trial D3 (flow/post_grt.tcl at commit 0588070) and stopped with EST-0104
+(inconsistent parasitics state) when it buffered a net after resizing on
+the routed estimate, so it is not in the flow yet. A driver over its limit goes to the smallest larger size of the
 same cell and Vt whose limit holds the wire. Where no larger size holds
 it, the net is buffered by the resizer's net repair at the length whose
 wire fits the driver's limit. Tie cells, hold cells and the clock network
 are left alone. The clock network is traced from the clock ports through
 buffers, inverters and clock gates, because the timer flags no net behind
 a clock gate as a clock, and the first trial buffered those nets
-(runs/drive.rst). At global route the stage's setup and hold repair runs again
-after the resizing, and 5_1_grt_drive.rpt gives the slack that the stage
-ends with, since the stage's metrics are written before the hook.
+(runs/drive.rst).
 
 Stage setup margins
 -------------------

@@ -1,5 +1,7 @@
 # GLOBAL ROUTE
-export POST_GLOBAL_ROUTE_TCL        = $(FLOW_DIR)/post_grt.tcl
+# The drive limit is not held again after this stage's repairs yet. As a
+# hook it stopped with EST-0104 when it buffered a net after resizing on
+# the routed estimate (trial D3, runs/drive.rst).
 # Repair after global routing reads the routed parasitics at both corners.
 export SKIP_INCREMENTAL_REPAIR      = 0
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5

@@ -131,3 +131,39 @@ D3's limit costs 745 cells and 2.1% of cell area after the tree against
 F12, D4's 224 cells and 0.5%. Both spreads are under the 80 ps target and
 4 and 3 ps over the tree stage's own 66 ps limit, which keeps 14 ps of the
 target for routing.
+
+Global route in D3
+------------------
+
+D3's global route stage ran its own repairs and wrote its metrics, and
+the drive-limit hook after them then stopped::
+
+    drive_limit: global_route pass 1, 551 drivers over their limit, 389 resized, 162 without a larger size
+    drive_limit: global_route pass 2, 205 drivers over their limit, 6 resized, 199 without a larger size
+    drive_limit: global_route pass 3, 201 drivers over their limit, 0 resized, 201 without a larger size
+    [ERROR EST-0104] inconsistent parasitics state
+
+The net repair that buffers the remaining nets needs a consistent routed
+estimate after the resizing, which the hook did not give it. The hook is
+out of the flow until it runs the resizing inside an incremental global
+route. The stage's own figures, before the hook:
+
+===================================  ===========  ===========
+Figure at global route               F12          D3
+===================================  ===========  ===========
+WNS at SS                            +60.3 ps     +60.7 ps
+Hold at FF, hold cells added         +6.5 ps,     +10.0 ps,
+                                     186          274
+Overflow, usage                      0, 25.8%     0, 26.0%
+Cells, cell area                     59,477,      60,290,
+                                     9,383 um2    9,572 um2
+Drivers over the limit               3,138        551
+===================================  ===========  ===========
+
+F12's count is ours on its database (a session of its own on the
+global-route estimate), D3's the hook's own count, so the two were not
+made by the same code. D3 has no global-route database, and neither
+trial was routed. D4 stopped in the same way. What is still to run: the
+hook inside an incremental global route, a routed trial with
+``make check-rc`` and ``make stage-margins`` on it, and then the margins
+and the closure run.

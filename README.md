@@ -24,11 +24,13 @@ endpoints and 54.5% of nets (F10), against 200 and 95%.
 Main has moved on from 1.0 and **does not rebuild F10's layout**. Its flow
 adds the drive limit (doc/flow.rst, section *Drive limit*): every driver
 keeps at most the wire capacitance that its size class may drive on the
-estimate, by upsizing or buffering at placement, after the tree and at
-global route. It is meant to remove the loss of setup from global route
-to the extraction that set the 60 ps global-route margin. The limit has
-been run to global route in trials (runs/drive.rst), not yet through
-detailed routing, so no figure of the table below comes from main's flow,
+estimate, by upsizing or buffering at placement and after the tree. It is
+meant to remove the loss of setup from global route to the extraction
+that set the 60 ps global-route margin. The limit has been run to global
+route in trials (runs/drive.rst), not yet through detailed routing, and
+the same limit after global route's own repairs is not in the flow yet
+(it stopped on an estimate error in trial D3). No figure of the table
+below comes from main's flow,
 and a clean `make signoff` of main is not expected to pass `record`
 against runs/signoff.csv, which holds F10's figures. Release 1.1 will be
 made from a clean build of main once a routed run has shown the limit.
@@ -105,16 +107,17 @@ Closed:
 
 Open:
 
-* The drive limit in a routed run. Trials to global route are recorded in
-  runs/drive.rst. Still to run: a routed trial with `make check-rc` and
+* The drive limit after global route's repairs (the hook stopped with
+  EST-0104 in trial D3) and in a routed run. Trials to global route are
+  recorded in runs/drive.rst. Still to run: a routed trial with `make check-rc` and
   `make stage-margins` on it, the stage margins re-derived from the routed
   runs of this flow, the closure run of release 1.1 (`make signoff
   SIGNOFF_ARGS=--record` from an empty build folder) and its `--release`
   run.
 * The analysis of 1.0's worst extracted paths (`make drive-report` on
-  F12, a rebuild of 1.0). F12 had not finished detailed routing when the
-  records were written, so its stage table and the cell count per repair
-  step are still to come.
+  F12, a rebuild of 1.0 that reproduced F10's figures through the
+  extraction). Its stage table and the cell count per repair step had not
+  run when the records were written.
 * Correlation at global route (195 of 200 and 54.5% in F10, in
   signoff/pending). Four attempts are recorded in runs/correlation.rst;
   the per-layer estimate cannot follow the density-dependent capacitance
