@@ -42,10 +42,37 @@ reads as F10's::
 
     before: setup WNS 4.973 ps and TNS 0.000 ps at SS, hold WNS -2.025 ps at FF, 20 slew and 0 capacitance violations
 
-``make drive-report`` on F12's routed database and its extraction, the
-stage-by-stage table of the 200 worst extracted endpoints against global
-route and the cell count of each repair step, had not run when this
-record was written.
+``make drive-report`` on F12's routed database and its extraction wrote
+runs/drive_f12.rst, a generated file that holds the stage table of the
+200 worst extracted endpoints against global route, the nets by length
+and drive and the cells of each repair step::
+
+    drive_report: global route to extracted, slack mean -18.9, min -58.1, max +10.8 ps, data path mean +18.6, min -18.3, max +62.8 ps, share of the growth in stages driven by x1 or weaker cells 10%
+    drive_report: 100 drivers with a stage over 5 ps apart, 30 of them x1 or weaker, 1 added after placement
+    drive_report: largest growth +32.4 ps at place5492 BUFx5_ASAP7_75t_L, 29.2 to 31.7 fF, 96.5 to 128.9 ps, 93.5 um routed
+
+Two things follow from it, and the second changes the plan:
+
+* The worst endpoint lost 48.4 of its 62.8 ps of data-path growth in x1
+  stages, as F8's record said, and its x1 drivers (``_56659_`` AO21x1 on
+  69.4 um, ``_49968_`` NAND2x1 on 69.0 um) are over their limit by a
+  factor of three. The drive limit acts on them.
+* Over all 200 paths only 10% of the growth sits in x1 stages. The most
+  is in x2 and larger drivers, above all the fanout buffers of placement
+  repair (``place*``, ``fanout*``: BUFx2 to BUFx6 with 17 to 24 loads on 57
+  to 94 um of wire). A BUFx5 gains only about 2 ps from its 2.5 fF of
+  extra load, so most of their 10 to 32 ps comes from the wire's own
+  delay, which the estimate reads short (runs/correlation.rst, the
+  fanout-35 net and its vias). The drive limit upsizes or buffers the x2
+  ones, but a long high-fanout net from a strong buffer stays within it.
+  A limit on the wire delay of such nets, or a shorter span for fanout
+  repair, is the next change to judge.
+
+The cells that each step added, from the same report: placement repair
++1,030 (984 buffers from repair_design, 43 from setup repair, 3 clones),
+the tree stage +5,108 (347 gate clones, 2,185 tree buffers and dummy
+loads, 417 more scan_en buffers, 2,153 hold buffers, 9 setup buffers),
+global route +186 hold buffers, and the ECO none (three Vt swaps).
 
 Drivers over the limit in 1.0
 -----------------------------

@@ -114,10 +114,12 @@ Open:
   runs of this flow, the closure run of release 1.1 (`make signoff
   SIGNOFF_ARGS=--record` from an empty build folder) and its `--release`
   run.
-* The analysis of 1.0's worst extracted paths (`make drive-report` on
-  F12, a rebuild of 1.0 that reproduced F10's figures through the
-  extraction). Its stage table and the cell count per repair step had not
-  run when the records were written.
+* A limit on the wire delay of long high-fanout nets. The analysis of
+  1.0's worst extracted paths (runs/drive_f12.rst, on F12, a rebuild of 1.0
+  that reproduced F10's figures through the extraction) puts 10% of their
+  growth from global route to the extraction in x1 stages and most of it
+  on fanout buffers with long wires, which the drive limit leaves alone
+  (runs/drive.rst).
 * Correlation at global route (195 of 200 and 54.5% in F10, in
   signoff/pending). Four attempts are recorded in runs/correlation.rst;
   the per-layer estimate cannot follow the density-dependent capacitance
