@@ -72,7 +72,9 @@ The cells that each step added, from the same report: placement repair
 +1,030 (984 buffers from repair_design, 43 from setup repair, 3 clones),
 the tree stage +5,108 (347 gate clones, 2,185 tree buffers and dummy
 loads, 417 more scan_en buffers, 2,153 hold buffers, 9 setup buffers),
-global route +186 hold buffers, and the ECO none (three Vt swaps).
+global route +186 hold buffers, and the ECO none (three Vt swaps). The
+tree stage's log figures add up to about 21 cells more than the
+difference of its databases (+5,108), which we have not traced.
 
 Drivers over the limit in 1.0
 -----------------------------
