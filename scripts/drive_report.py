@@ -450,7 +450,8 @@ def eco_steps(folder, path):
     closing = f"WNS {float(before[1]):+.1f} ps before, " + (
         "no change" if unchanged else f"{float(after[0][1][1]):+.1f} ps extracted again")
     rows.append(["ECO", "swaps applied", report.path.name,
-                 f"{total[1]} cells: {len(slew)} for slew, {len(hold)} for hold, the rest for setup; {closing}"])
+                 f"{total[1]} cells: {len(slew)} for slew, {len(hold)} for hold, "
+                 f"{int(total[1]) - len(slew) - len(hold)} for setup; {closing}"])
     return rows
 
 
@@ -478,14 +479,20 @@ def log_figures(folder, eco_report):
 # COMMANDS
 def command_throughs(arguments):
     paths = routed_paths(arguments.paths, arguments.count)
+    lines = []
     drivers = []
-    with open(arguments.throughs, "w") as handle:
-        for record in paths:
-            handle.write("\t".join([record["pins"][-1], record["pins"][0]] + record["pins"][1:-1]) + "\n")
-            for pin in record["stages"]:
-                if pin not in drivers:
-                    drivers.append(pin)
-    pathlib.Path(arguments.drivers).write_text("".join(pin + "\n" for pin in drivers))
+    for record in paths:
+        lines.append("\t".join([record["pins"][-1], record["pins"][0]] + record["pins"][1:-1]) + "\n")
+        for pin in record["stages"]:
+            if pin not in drivers:
+                drivers.append(pin)
+    # Lists that are already there unchanged keep their time, so that an
+    # edit of this script does not time the paths again.
+    outputs = {arguments.throughs: "".join(lines), arguments.drivers: "".join(f"{pin}\n" for pin in drivers)}
+    for name, text in outputs.items():
+        path = pathlib.Path(name)
+        if not path.is_file() or path.read_text() != text:
+            path.write_text(text)
     print(f"drive_report: {len(paths)} paths and {len(drivers)} driver pins written to {arguments.throughs}, "
           f"{arguments.drivers}")
     return 0
@@ -717,7 +724,7 @@ def command_report(arguments):
     record_lines = [
         f"drive_report: {len(endpoints)} worst endpoints at SS, extracted before the ECO from "
         f"{worst['record']['slack']:+.1f} ps at {worst['record']['endpoint']} ({worst['other']['slack']:+.1f} ps "
-        "at global route)",
+        f"at global route, data path {worst['growth']:+.1f} ps, {worst['weak']:+.1f} ps of it in x1 or weaker stages)",
         f"drive_report: global route to extracted, slack {stats(slack_change)} ps, data path {stats(growth)} ps, "
         f"share of the growth in stages driven by x1 or weaker cells {weak_share}",
         f"drive_report: {len(drivers)} drivers with a stage over {arguments.threshold:g} ps apart, "
