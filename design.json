@@ -65,7 +65,8 @@
       "+test=macrst +seed=8",
       "+test=resets +seed=9 +verilator+rand+reset+2",
       "+test=first_cycle +seed=10",
-      "+test=crossing +seed=11"
+      "+test=crossing +seed=11",
+      "+test=receive_reset +seed=12"
     ]
   },
   "spec": null,

@@ -9,7 +9,7 @@ module correction_engine #(
   input  wire         reject_request,
   input  wire         sounding_overrun,
   input  wire         sounding_busy,
-  input  wire         mac_reset,
+  input  wire         mac_reset_start,
   input  wire [4:0]   cfg_stations,
   input  wire [1:0]   cfg_n_ltf,
   input  wire [103:0] thr_flat,
@@ -132,12 +132,13 @@ module correction_engine #(
     end
   end
 
-  // A reset of the clk_mac side voids a busy sounding, also one still in the sweep.
+  // A clk_mac reset that begins while the sounder is busy voids the sounding,
+  // also one still in the sweep.
   always @(posedge clk) begin
     if (rst)
       void_seen <= 1'b0;
     else
-      void_seen <= sounding_busy & (mac_reset | void_seen);
+      void_seen <= sounding_busy & (mac_reset_start | void_seen);
   end
 
   always @(posedge clk) begin

@@ -169,14 +169,14 @@ module power_sweep #(
   end
 
   always @(posedge clk) begin
-    if (group_load | final_load)
+    if (rst | group_load | final_load)
       window_phase <= 2'd0;
     else
       window_phase <= window_phase + 2'd1;
   end
 
   always @(posedge clk) begin
-    if (sweep_start) begin
+    if (rst | sweep_start) begin
       range_active <= 1'b0;
       final_pending <= 1'b0;
     end else if (group_load) begin
@@ -205,8 +205,12 @@ module power_sweep #(
   end
 
   // OUTPUT EVENTS
-  always @(posedge clk)
-    finish <= window_final & window_end;
+  always @(posedge clk) begin
+    if (rst)
+      finish <= 1'b0;
+    else
+      finish <= window_final & window_end;
+  end
 
   always @(posedge clk) begin
     if (rst)

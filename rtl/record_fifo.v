@@ -10,7 +10,7 @@ module record_fifo #(
   input  wire        wr_valid,
   input  wire [31:0] wr_data,
   output reg         wr_ready,
-  output wire        mac_in_reset_clk,
+  output wire        mac_reset_start,
   output wire        rd_valid,
   output wire [31:0] rd_data,
   input  wire        rd_ready
@@ -27,6 +27,7 @@ module record_fifo #(
   endfunction
 
   // CROSSINGS
+  wire       mac_in_reset_clk;
   wire       read_open_clk;
   wire [4:0] read_gray_clk;
   reg        clear_idle;
@@ -44,6 +45,15 @@ module record_fifo #(
     .d   (mac_rst),
     .q   (mac_in_reset_clk)
   );
+
+  // A clk_mac reset voids only the sounding that is busy when the clk side
+  // sees it begin, so the void takes the rising edge of the synchronized copy.
+  reg mac_reset_seen;
+
+  always @(posedge clk)
+    mac_reset_seen <= mac_in_reset_clk;
+
+  assign mac_reset_start = mac_in_reset_clk & ~mac_reset_seen;
 
   sync_bits #(.WIDTH(1)) u_read_open_sync (
     .clk (clk),

@@ -66,7 +66,7 @@ module sounder #(
   wire        reject_request;
   wire        sweep_start;
   wire        sweep_abort;
-  wire        mac_in_reset_clk;
+  wire        mac_reset_start;
   wire        sounding_busy;
   wire        sounding_overrun;
   wire        report_done;
@@ -102,7 +102,7 @@ module sounder #(
     .report_done      (report_done),
     .report_void      (report_void),
     .reject_done      (reject_done),
-    .mac_in_reset     (mac_in_reset_clk)
+    .mac_reset_start  (mac_reset_start)
   );
 
   // CONFIGURATION
@@ -418,7 +418,7 @@ module sounder #(
     .reject_request   (reject_request),
     .sounding_overrun (sounding_overrun),
     .sounding_busy    (sounding_busy),
-    .mac_reset        (mac_in_reset_clk),
+    .mac_reset_start  (mac_reset_start),
     .cfg_stations     (cfg_stations),
     .cfg_n_ltf        (cfg_n_ltf),
     .thr_flat         (thr_flat),
@@ -450,7 +450,7 @@ module sounder #(
     .wr_valid         (wr_valid),
     .wr_data          (wr_data),
     .wr_ready         (wr_ready),
-    .mac_in_reset_clk (mac_in_reset_clk),
+    .mac_reset_start  (mac_reset_start),
     .rd_valid         (fifo_valid),
     .rd_data          (fifo_data),
     .rd_ready         (fifo_ready)

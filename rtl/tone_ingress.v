@@ -28,7 +28,7 @@ module tone_ingress (
   input  wire        report_done,
   input  wire        report_void,
   input  wire        reject_done,
-  input  wire        mac_in_reset
+  input  wire        mac_reset_start
 );
 
   localparam QUIET   = 3'd0;            // idle, tones dropped without overrun
@@ -179,14 +179,14 @@ module tone_ingress (
 
   assign sweep_start = drain[4] & in_busy;
 
-  // A clk_mac reset voids a busy sounding. The sweep then stops at once, so
-  // that the correction engine ends the sounding without records and the
-  // sounder is soon back in quiet idle.
+  // A clk_mac reset that begins while the sounder is busy voids the sounding.
+  // The sweep then stops at once, so that the correction engine ends the
+  // sounding without records and the sounder is soon back in quiet idle.
   always @(posedge clk) begin
     if (rst)
       sweep_abort <= 1'b0;
     else
-      sweep_abort <= in_busy & ~report_done & (sweep_abort | mac_in_reset);
+      sweep_abort <= in_busy & ~report_done & (sweep_abort | mac_reset_start);
   end
 
   assign sounding_busy = in_busy;
