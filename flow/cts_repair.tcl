@@ -55,8 +55,10 @@ repair_design -verbose
 set_case_analysis 0 [get_ports scan_en]
 
 # DRIVE LIMIT
-source $::env(FLOW_DIR)/drive_limit.tcl
-drive_limit_repair tree -placement
+if {$::env(DRIVE_WIRE_LIMIT) ne ""} {
+  source $::env(FLOW_DIR)/drive_limit.tcl
+  drive_limit_repair tree -placement
+}
 
 # SETUP
 # The stage ends with its margin of setup slack at the slow corner.

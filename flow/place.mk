@@ -11,6 +11,7 @@ export PLACE_MAX_FANOUT             = 24
 
 # DRIVE LIMIT
 # Wire capacitance in fF that a driver of each size class may keep after
-# the repairs at placement, after the tree and at global route
-# (flow/drive_limit.tcl, doc/flow.rst).
-export DRIVE_WIRE_LIMIT = x1 4.0 x2 7.7 x3 11.3 x4 17.5
+# the repairs at placement and after the tree (flow/drive_limit.tcl,
+# doc/flow.rst). It is empty, so the limit is off, until a routed run has
+# shown it. Trial D3 set x1 4.0 x2 7.7 x3 11.3 x4 17.5.
+export DRIVE_WIRE_LIMIT =

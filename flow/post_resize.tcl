@@ -1,8 +1,10 @@
 set_case_analysis 0 [get_ports scan_en]
 
 # DRIVE LIMIT
-source $::env(FLOW_DIR)/drive_limit.tcl
-drive_limit_repair placement -placement
+if {$::env(DRIVE_WIRE_LIMIT) ne ""} {
+  source $::env(FLOW_DIR)/drive_limit.tcl
+  drive_limit_repair placement -placement
+}
 
 # SETUP MARGIN
 # Placement ends with its stage margin of setup slack at the slow corner, so
