@@ -41,6 +41,8 @@ step stage-times-bad make --no-print-directory stage-times-bad
 
 # FLOW THROUGH PLACEMENT
 step place make --no-print-directory place
+step xcheck-netlist make --no-print-directory xcheck-netlist
+step xcheck-netlist-bad make --no-print-directory xcheck-netlist-bad
 step check-cells make --no-print-directory check-cells
 step check-cells-bad make --no-print-directory check-cells-bad
 step check-floorplan make --no-print-directory check-floorplan

@@ -66,6 +66,7 @@ checks=(
   "correlation check-rc"
   "scan_flush scan-flush"
   "xcheck xcheck"
+  "xcheck_netlist xcheck-netlist"
   "check_views check-views VIEWS_CHECKED=build/views"
 )
 for entry in "${checks[@]}"; do
@@ -77,7 +78,7 @@ done
 
 # Each of our own checks is also shown failing on its bad input.
 for target in cts-slew-bad check-floorplan-routed-bad check-wires-bad clock-skew-bad sram-hold-bad stage-margins-bad \
-    check-rc-bad scan-flush-bad xcheck-bad check-views-bad; do
+    check-rc-bad scan-flush-bad xcheck-bad xcheck-netlist-bad check-views-bad; do
   own "${target//-/_}" make --no-print-directory RUN_DIR="build/$RUN" SIGNOFF_DIR="$OUT" VIEWS_CHECKED=build/views \
     "$target"
 done
