@@ -262,7 +262,7 @@ rule is not in the estimate either, and the 60 clock nets over 20 um
 extract 23% below their layer values. A per-net correction by track
 demand, tried as a diagnostic, reached 64.2% of the nets and 178
 endpoints. No per-layer table reaches the 95% bar on this layout, and
-both targets stay open (signoff/pending).
+both targets stay open (signoff/own_misses).
 
 Every fit and figure above comes from F2 and is checked on F2 itself. F3
 is the first run whose stages estimate with the committed fit, and
@@ -295,14 +295,18 @@ the flow may use and the signal wire of flow/layer_rc.tcl:
 
 The length limit is the wire limit at the estimate's average 0.174 fF/um,
 and the slews are at the wire limit plus 1.5 fF of pins, with a 40 ps
-input. An x1 cell may keep 4.0 fF, about 23 um. ``DRIVE_WIRE_LIMIT`` in
-flow/place.mk holds the four wire limits, and flow/drive_limit.tcl holds
-every driver to its class after repair_design at placement and after
-repair_design in the tree stage, each on that stage's estimate. A third
-point, after the global route stage's own repairs, ran as a hook in
-trial D3 (flow/post_grt.tcl at commit 0588070) and stopped with EST-0104
-(inconsistent parasitics state) when it buffered a net after resizing on
-the routed estimate, so it is not in the flow yet. A driver over its limit goes to the smallest larger size of the
+input. An x1 cell may keep 4.0 fF, about 23 um.
+
+The limit is off in the flow. ``DRIVE_WIRE_LIMIT`` in flow/place.mk is
+empty, and no routed run has been made with it. Set to the four wire
+limits, it makes flow/drive_limit.tcl hold every driver to its class
+after repair_design at placement and after repair_design in the tree
+stage, each on that stage's estimate. A third point, after the global
+route stage's own repairs, ran as a hook in trial D3 (flow/post_grt.tcl
+at commit 0588070) and stopped with EST-0104 (inconsistent parasitics
+state) when it buffered a net after resizing on the routed estimate.
+
+A driver over its limit goes to the smallest larger size of the
 same cell and Vt whose limit holds the wire. Where no larger size holds
 it, the net is buffered by the resizer's net repair at the length whose
 wire fits the driver's limit. Tie cells, hold cells and the clock network
@@ -323,7 +327,7 @@ the file and each stage repairs setup at SS to its margin.
   (``PLACE_SETUP_MARGIN``).
 * The tree stage repairs to 90 ps in flow/cts_repair.tcl
   (``CTS_SETUP_MARGIN``).
-* Global route repairs to 45 ps through ORFS's ``SETUP_SLACK_MARGIN``.
+* Global route repairs to 60 ps through ORFS's ``SETUP_SLACK_MARGIN``.
 
 ``make stage-margins`` reads the WNS of each stage from the flow's own
 metrics (3_5_place_dp.json, 4_cts_summary.rpt, 5_1_grt.json) and the
@@ -359,7 +363,7 @@ extracted              -26.8 ps     +35.9 ps     +12.7 ps     +5.0 ps
 The loss from global route to the extraction was 44.4, 21.0, 32.4 and
 55.4 ps in F3, F4, F7 and F8, so it varies by more than the spread
 between the margins' runs, and the correlation target at global route
-stays open (signoff/pending). Sign-off's own extraction read +16.5 ps on
+stays open (signoff/own_misses). Sign-off's own extraction read +16.5 ps on
 F8 after the ECO, 11.5 ps better than the flow's.
 
 Hold is repaired at FF with a 10 ps margin at the tree and at global

@@ -132,7 +132,13 @@ writes a channel estimate for the four streams of every four-tone group of
 every chain, then sweeps it for power per station and stream, and sends one
 record per configured station, in station order from 0 to K - 1. The next
 packet can start once the sounding's last record has entered the record
-FIFO (about 2,150 clk cycles after the last tone with ``rec_ready`` high).
+FIFO, at most 2,090 + 2 x K clk cycles after the last tone, with
+``rec_ready`` high and the record FIFO empty. Under the same condition,
+reject ends at most 5 clk cycles after the malformed packet's check word.
+
+The record FIFO holds 16 records. A record is started only while at most 8
+wait in it (the one on ``rec_data`` not counted), so with ``rec_ready`` low
+busy and reject last until the MAC takes records.
 
 States
 ~~~~~~
@@ -172,9 +178,10 @@ reject   dropped whole, overrun                                           droppe
 
 C words outside a packet being parsed are ignored in every state. A packet
 "dropped whole" ignores its C words. Idle is quiet after a reject, after
-either reset and after an abandoned sounding, and not quiet after a
-completed sounding. Quiet idle drops tones without overrun, so the symbols
-of a malformed packet leave no trace beyond its own record.
+rst_n, after a sounding voided by mac_rst_n and after an abandoned
+sounding, and not quiet after a completed sounding. Quiet idle drops tones
+without overrun, so the symbols of a malformed packet leave no trace beyond
+its own record.
 
 The overrun flag is taken into the sounding when its last symbol ends, and
 then cleared. The records of that sounding report overrun. An overrun that
@@ -191,30 +198,37 @@ one reset cycle of every pipeline and the FIFO clear handshake below.
 
 rst_n alone
 
-* The clk domain returns to quiet idle. The sounding number restarts at 0
-  and the overrun flag is cleared.
+* The clk domain returns to quiet idle. The sounding number restarts, so
+  the next sounding carries 0, and the overrun flag is cleared.
 * The sounding whose records are in flight is void. No further record of it
-  is sent. Records in the record FIFO are discarded. A record that is
-  already on ``rec_data`` with ``rec_valid`` high stays there until it is
-  taken.
+  is sent. Records in the record FIFO are discarded. Records can still pass
+  from the FIFO to ``rec_data`` at the first five rising edges of clk_mac
+  after rst_n falls. A record that is already on ``rec_data`` with
+  ``rec_valid`` high stays there until it is taken.
 * The write side of the record FIFO is held until the clk_mac side has
   cleared its read pointer and blocks reads, and has acknowledged this. No
   old record can be read after rst_n.
-* Tone words are dropped while the clk domain is in reset. Let e1 be the
-  first rising edge of clk at which rst_n is sampled high. Words at e1 and
-  e2 are dropped, and words from e3 on are taken.
+* Words from the fourth rising edge of clk after rst_n falls are dropped,
+  and earlier words give no record. Let e1 be the first rising edge of clk
+  at which rst_n is sampled high. Words at e1 and e2 are dropped, and words
+  from e3 on are taken.
 
 mac_rst_n alone
 
-* ``rec_valid`` is low from the third rising edge of clk_mac after
-  mac_rst_n falls, and stays low until records are sent again. A transfer
-  that completes before then is a normal transfer.
-* Records in the record FIFO are discarded.
-* If the sounder is busy, the sounding is void: the clk side stops its
-  sweep, sends none of its remaining records and returns to quiet idle
-  within 40 clk cycles after mac_rst_n falls. In every other state the
-  clk side goes on, and the sounding that is in progress is reported
-  normally once the clk_mac side is out of reset.
+* ``rec_valid`` is low as sampled at the third rising edge of clk_mac
+  after mac_rst_n falls, so a transfer can complete only at the first two,
+  as a normal transfer. It stays low until records are sent again.
+* Records in the record FIFO are discarded. The clk side sees mac_rst_n
+  fall at most 12 clk cycles after it falls. A sounding that turns busy, or
+  a record that enters the record FIFO, before then may be void or
+  discarded.
+* A sounding that is busy when the clk side sees the fall is void: the clk
+  side stops its sweep, sends none of its remaining records and returns to
+  quiet idle within 40 clk cycles after mac_rst_n falls. Otherwise the clk
+  side goes on, and the sounding in progress is reported normally once the
+  clk_mac side is out of reset, also when it turns busy while mac_rst_n is
+  still low.
+* The overrun flag is kept.
 * ``rec_ready`` is ignored while the clk_mac domain is in reset.
 
 Both together give the two lists at once. A record is sent only after both
@@ -335,7 +349,7 @@ For a station with G_k > 0:
 
 * snr_l = L(S) + L(G) - 2 L(A) - L(N_SS) + 6
 * SNR = (snr_l x 385) >> 10, arithmetic shift, limited to 0 to 255
-* if A = 0, SNR = 255; if S = 0, SNR = 0
+* if S = 0, SNR = 0, else if A = 0, SNR = 255
 * rssi_l = L(S) - L(N_SS) - L(G) - 2 L(N_LTF) - 96
 * rssi = (rssi_l x 385) >> 10, arithmetic shift
 * correction = target - rssi, limited to -256 to 255; if S = 0, 255

@@ -196,12 +196,13 @@ clk_mac    400 MHz    FIFO read side and record port, asynchronous to clk
 In ``shift`` mode scan_en is 1 and both clocks run at 100 MHz. ``func`` is
 the normal mode.
 
-Both resets are asynchronous at the pins. Each passes through a
-``reset_sync`` of three flops in its own domain, and all logic uses the
-synchronous active-high reset from it, because the ASAP7 scan flops have no
-asynchronous reset. Assertion therefore also takes the synchronizer's
-three edges. While scan_en is 1 the synchronizer output is held inactive
-so that shift data is not disturbed.
+Both resets are asynchronous at the pins. rst_n passes through a
+``reset_sync`` of three clk flops and mac_rst_n through one of two clk_mac
+flops, and all logic uses the synchronous active-high reset from them,
+because the ASAP7 scan flops have no asynchronous reset. Assertion
+therefore also passes the synchronizer, which sets the edges given in
+*Sounder interface*, section Resets. While scan_en is 1 the synchronizer
+output is held inactive so that shift data is not disturbed.
 
 Every ``clock_gate`` opens on its enable, on its domain's synchronized
 reset and on scan_en (ENA = enable or rst, SE = scan_en). Reset thus
@@ -230,8 +231,8 @@ The resets cross in two places:
   write side released. A record already in the record port stays there
   until it is taken.
 * mac_rst_n clears the read side and the record port. Its synchronized copy
-  in clk (``mac_in_reset_clk``) clears the write side and voids the
-  sounding in the correction engine if the sounder is busy.
+  in clk (``mac_in_reset_clk``) clears the write side, and the sounding
+  that is busy when this copy rises is void in the correction engine.
 
 With ``rec_ready`` high the correction engine writes one record every
 2 cycles and the port takes one every 2.5. At STATIONS = 20 the write side
@@ -349,13 +350,13 @@ registers split into clones at the centre of their share. Our own trunk
 with four taps (flow/cts_trunk.tcl, off by default) was tried and left the
 gated branches unbalanced, because the builder balances only within the
 nets that it is given (runs/cts_round3.rst). The tree buffers are SLVT, and
-each SRAM gate is an ICGx3, so that the SRAM branch scales with the rest of
-the tree between corners. Our stage then moves each clock group more than
-15 ps from the median onto a nearby tap of the tree, moves each SRAM's gate
-onto a tap that clocks the SRAM about 20 ps ahead of its channel at the
-fast corner, and stitches the scan chains again in an order that follows
-the tree (runs/cts_round2.rst, runs/cts_round3.rst). Hold cells take the
-rest of the SRAM input hold.
+the flow puts an ICGx8DC_ASAP7_75t_L on every SRAM clock, so that the SRAM
+branch scales with the rest of the tree between corners. Our stage then
+moves each clock group more than 15 ps from the median onto a nearby tap of
+the tree, moves each SRAM's gate onto a tap that clocks the SRAM about
+20 ps ahead of its channel at the fast corner, and stitches the scan chains
+again in an order that follows the tree (runs/cts_round2.rst,
+runs/cts_round3.rst). Hold cells take the rest of the SRAM input hold.
 
 Power grid
 ----------
@@ -498,19 +499,21 @@ Stage setup margins
 ~~~~~~~~~~~~~~~~~~~
 
 Each of placement, clock tree and global route keeps a written setup margin,
-such that the stage's WNS minus its margin never exceeds the extracted WNS.
-The margins were set from run F2 (runs/route.rst), the first run to reach
-extracted timing, and stand in flow/margins.txt, which
-``make stage-margins`` reads. Each covers the drop that F2 showed, with
-room for a run that repairs less.
+such that the stage's WNS minus its margin never exceeds the extracted WNS
+before the ECO. The margins stand in flow/margins.txt, which the Makefile
+passes to each stage's setup repair and ``make stage-margins`` reads. Each
+is the largest loss from its stage to that extraction in the closure runs
+(runs/route.rst), rounded up to 5 ps.
 
-===============  ==========  ===============  ============
-Stage            WNS in F2   Drop to -0.9 ps  Margin
-===============  ==========  ===============  ============
-placement        +84.5 ps    85.4 ps          100 ps
-clock tree       +9.4 ps     10.3 ps          30 ps
-global route     +1.3 ps     2.1 ps           15 ps
-===============  ==========  ===============  ============
+===============  ============  ====  ======
+Stage            Largest loss  Run   Margin
+===============  ============  ====  ======
+placement        130.4 ps      F3    135 ps
+clock tree       85.3 ps       F3    90 ps
+global route     55.4 ps       F8    60 ps
+===============  ============  ====  ======
+
+The flow has built with these margins since run F10.
 
 Station contexts
 ~~~~~~~~~~~~~~~~
@@ -563,7 +566,7 @@ The RTL was frozen at its state in commit be7aa54, and the outline with
 it. The first routed run (F2 in runs/, STATIONS = 16) called for no RTL
 change: the bench, the gate-level runs on both netlists, equivalence, the
 RTL comparison and the structure and crossing checks all pass on its
-netlist. Its misses are in the flow (see signoff/pending).
+netlist. Its misses are in the flow (see signoff/own_misses).
 
 The freeze was reopened once, to set the default of STATIONS from 16 to 14
 in ``sounder`` and in the four modules that take it, because 14 places
@@ -578,6 +581,12 @@ accumulate blocks shared one loop index. Two processes then write one
 variable, and Yosys's check reported two drivers on it. The second block
 now has its own index. The bench, coverage, mutants and the four-state run
 passed on the change (*Sounder design review*, finding L7).
+
+It was reopened a third time for two mends. A clk_mac reset now voids
+only the sounding that is busy when the clk side sees the reset begin
+(Record FIFO crossing), and three control registers of the power sweep
+have a reset, so that the synthesized netlist keeps ``rec_valid`` known
+(*Verification*, section Four-state runs). The outline stayed as frozen.
 
 =========================================  ============================
 Item                                       Frozen value
