@@ -50,8 +50,8 @@ reason = "asynchronous reset pins, each into its own domain's reset synchronizer
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fifo.write_gray", "u_fifo.read_gray", "u_fifo.read_binary[4]", "u_fifo.read_open", "u_fifo.clear_idle"]
-reason = "Gray pointers of the record FIFO and the flags of its clear handshake; synthesis merges the top Gray bit of the read pointer with the equal top bit of its binary count"
+from = ["u_fifo.write_gray", "u_fifo.write_binary[4]", "u_fifo.read_gray", "u_fifo.read_binary[4]", "u_fifo.read_open", "u_fifo.clear_idle"]
+reason = "Gray pointers of the record FIFO and the flags of its clear handshake; synthesis may merge the top Gray bit of either pointer with the equal top bit of its binary count"
 
 [[crossing]]
 scheme = "synchroniser"
