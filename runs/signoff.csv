@@ -1,16 +1,16 @@
 name,figure,value
 sounder,bench_latency_cycles,2132
 sounder,bench_symbol_cycles,2048
-sounder,cell_area_um2,9268.65
+sounder,cell_area_um2,9268.99
 sounder,core_area_um2,27352.1
 sounder,die_area_um2,29412.9
 sounder,excepted_endpoints,376
 sounder,exceptions,11
-sounder,hold_slack_ns,0.00224
+sounder,hold_slack_ns,0.003389
 sounder,max_delays_ns,1
 sounder,period_ns,1
-sounder,power_mw,58.4609
-sounder,setup_slack_ns,0.016494
-sounder,synth_cells,49946
-sounder,timed_endpoints,49339
-sounder,wire_length_um,455542
+sounder,power_mw,57.9485
+sounder,setup_slack_ns,0.056477
+sounder,synth_cells,50283
+sounder,timed_endpoints,49343
+sounder,wire_length_um,420820
