@@ -11,55 +11,53 @@ with sixteen 256x64 SRAMs and about 50,000 placed standard cells, in a long
 strip between the receive FFT (north) and the MAC's trigger scheduler
 (south).
 
-![Routed layout of F8, cells coloured by unit](runs/routed.png)
+![Routed layout of F13, cells coloured by unit](runs/routed.png)
 
-Release 1.0 (commit 82f9c3e) is made from F10's layout. It
-passes sign-off, the release bars included: `signoff run --release` on its
-build ends SIGNOFF PASS (R1), and a clean rebuild of the commit (F11)
-ends SIGNOFF PASS with the recorded figures (runs/release.rst). It is **not signed off as
-a whole**, because one requirement that sign-off does not judge is unmet:
-correlation at global route, one of our own checks, is open at 195 of 200
-endpoints and 54.5% of nets (F10), against 200 and 95%.
+Release 1.1 is made from F13's layout. It mends two defects of release
+1.0's RTL (commit 82f9c3e). A clk_mac reset now voids only the sounding
+that is busy when the clk side sees the reset begin, so a sounding that
+turns busy while mac_rst_n is still low is reported once the MAC side is
+out of reset. Three registers of the power sweep now have a reset, so
+`rec_valid` stays known in a four-state simulation of the synthesized
+netlist. The flow is 1.0's. F13 is `make signoff SIGNOFF_ARGS=--record`
+from an empty build folder on a clean checkout of 1aef0ef, with the
+checkout moved before the sign-off step to 4db3b45, which adds the views
+taken from F13's layout and one crossing name that its netlist needs. It
+ends SIGNOFF PASS, and the release bars pass on its build (R2). Our own
+checks leave two rows open: the clock spread
+within clk (82.4 ps against 80 ps, where 1.0 read 65.2 ps) and
+correlation at global route (192 of 200 endpoints and 57.0% of nets,
+against 200 and 95%). So 1.1 is **not signed off as a whole**. No clean
+rebuild of the release commit itself has been run yet.
 
-Main has moved on from 1.0 and **does not rebuild F10's layout**. Its flow
-adds the drive limit (doc/flow.rst, section *Drive limit*): every driver
-keeps at most the wire capacitance that its size class may drive on the
-estimate, by upsizing or buffering at placement and after the tree. It is
-meant to remove the loss of setup from global route to the extraction
-that set the 60 ps global-route margin. The limit has been run to global
-route in trials (runs/drive.rst), not yet through detailed routing, and
-the same limit after global route's own repairs is not in the flow yet
-(it stopped on an estimate error in trial D3). No figure of the table
-below comes from main's flow,
-and a clean `make signoff` of main is not expected to pass `record`
-against runs/signoff.csv, which holds F10's figures. Release 1.1 will be
-made from a clean build of main once a routed run has shown the limit.
+The drive limit (doc/flow.rst, section *Drive limit*) is in the tree but
+off (`DRIVE_WIRE_LIMIT` empty in flow/place.mk). It has been run to
+global route in trials only (runs/drive.rst).
 
 ## Targets and results
 
-F10 and F8 have the same layout, so one column serves both; F8's sign-off
-differed only in the views it was compared with, and its stage margins
-were read at the old 45 ps. runs/signoff.csv holds the figures that both
-recorded. F7 is the previous closure run (clean checkout of d19c7da).
+F13 is release 1.1's layout and F10 release 1.0's. runs/signoff.csv holds
+F13's figures.
 
-| Target | Specification | F10 (= F8) | F7 | Source |
+| Target | Specification | 1.1: F13 (1aef0ef, sign-off at 4db3b45) | 1.0: F10 (0cce9a0, sign-off at 1740507) | Source |
 |---|---|---|---|---|
-| clk | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup +16.5 ps at SS, hold +2.2 ps at FF | setup +32.2 ps, hold +3.7 ps | sign-off |
+| clk | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup +56.5 ps at SS, hold +3.4 ps at FF | setup +16.5 ps, hold +2.2 ps | sign-off |
 | clk_mac | 400 MHz, asynchronous | met | met | sign-off |
 | HE-LTF symbol | 2,048 tones in 2,048 cycles | 2,048 cycles | 2,048 cycles | sign-off |
 | Latency, last tone to last record | at most 2,200 clk cycles | 2,132 cycles | 2,132 cycles | sign-off |
-| Placed standard cells | about 50,000 | 55,556 in sign-off's count (50,119 placed at STATIONS = 14, S14) | 56,324 | sign-off, runs/stations.rst |
+| Placed standard cells | about 50,000 | 54,459 placed with taps (50,538 without), 55,719 routed without taps and fill; 47,253 in sign-off's size count, buffers and ties aside | 50,119 placed at S14, 55,556 routed | flow, sign-off |
 | Die area | 29,413 um2 at most | 29,413 um2 | 29,413 um2 | sign-off |
-| SLVT share | at most 28% of instances | 12.8% | 12.7% | check_cells |
-| Clock-pin slew | 60 ps at TT | 44.2 ps, 0 pins over | 45.3 ps, 0 pins over | sign-off |
-| Clock skew within clk | 80 ps | 65.2 ps at SS, 51.4 ps at FF, SRAMs included | 83.6 ps (open), 57.4 ps | make clock-skew |
-| SRAM hold at FF | met | worst +18.6 ps | worst +15.6 ps | make sram-hold |
-| Power and IR drop | 2% static drop | 58.5 mW on the workload, 1.14% | 58.9 mW, 1.10% | sign-off |
+| SLVT share | at most 28% of instances | 12.5% | 12.8% | check_cells |
+| Clock-pin slew | 60 ps at TT | 40.6 ps, 0 pins over | 44.2 ps, 0 pins over | sign-off |
+| Clock skew within clk | 80 ps | 82.4 ps at SS (open), 57.8 ps at FF, SRAMs included | 65.2 ps, 51.4 ps | make clock-skew |
+| SRAM hold at FF | met | worst +18.1 ps | worst +18.6 ps | make sram-hold |
+| Power and IR drop | 2% static drop | 57.9 mW on the workload, 1.13% (VSS) | 58.5 mW, 1.14% | sign-off |
 | Routing, DRC, LVS | clean | 0 router violations, DRC and LVS passed, no net without a wire | the same | sign-off, make check-wires |
-| Mutants, coverage | 26 of 30, 14 of 20 in control; 90% | passed; 100% of lines and branches | passed | sign-off |
-| Correlation at global route | 200 worst endpoints within 25 ps, 95% of nets within 10% | 195 of 200, 54.5% (open) | 183 of 200, 55.8% (open) | make check-rc |
-| Stage margins | never above the extracted WNS before the ECO | met: -9.3, -0.3, +0.3 ps against +5.0 ps (F10; F8 failed at the old 45 ps) | met: -9.3, -1.6, +0.1 ps against +12.7 ps | make stage-margins |
-| Hand-off views | within 5 ps of flat timing; equal to a rebuild | check-views passed at SS, TT and FF; views/ from F8 | passed | make check-views, sign-off |
+| Mutants, coverage | 26 of 30, 14 of 20 in control; 90% | 30 of 30, 19 of 20 in control; 100% of lines and branches | passed; 100% | sign-off |
+| Correlation at global route | 200 worst endpoints within 25 ps, 95% of nets within 10% | 192 of 200, 57.0% (open) | 195 of 200, 54.5% (open) | make check-rc |
+| Stage margins | never above the extracted WNS before the ECO | met: -25.4, 0.0, +0.2 ps against +26.9 ps | met: -9.3, -0.3, +0.3 ps against +5.0 ps | make stage-margins |
+| Four-state run | no control output unknown after reset | passed on the RTL and on the synthesized netlist (record data unknown on the netlist, listed) | RTL only | make xcheck, make xcheck-netlist |
+| Hand-off views | within 5 ps of flat timing; equal to a rebuild | views/ from F13; check-views passed at SS, TT and FF (worst difference 1.75 ps) | check-views passed at SS, TT and FF | make check-views, sign-off |
 
 ## Frozen outline and station count
 
@@ -71,6 +69,8 @@ run passed again at 14. It was reopened a second time to give the second
 accumulate block of the station table its own loop index, after the
 synthesis log showed two drivers on the shared one (design review L7).
 The bench, coverage, mutants and the four-state run passed on that change.
+It was reopened a third time for release 1.1's two mends, and the outline
+stayed as frozen.
 
 | Item | Value |
 |---|---|
@@ -85,64 +85,69 @@ Closed:
 
 * Specification, plan, design review, integration and flow notes (doc/).
 * Reference model, generated cases, RTL at STATIONS = 14 and the bench with
-  coverage and mutants in CI.
+  coverage and mutants in CI. The bench holds the clk_mac reset to the
+  interface: a pulse that falls while the sounder is in receive and lasts
+  past the last tone leaves the sounding whole (run receive_reset).
+* The four-state runs on the RTL and on the synthesized netlist, the
+  latter in CI after placement and in `make signoff`.
 * The flow from synthesis to GDS: the fitted per-layer RC, the clock-tree
   trim, leaf driver clones against a tree-stage slew target checked before
   detailed routing, the scan_en tree, hold repair with HB cells and extra
   hold at the SRAM and input-port registers, and the ECO stage (Vt swaps
   for setup, slew and hold, applied to a fresh routed database and checked
   for lost wires).
-* Clock-pin slew (F7 45.3 ps, F8 44.2 ps at TT) and the clock spread
-  within clk (F8 65.2 ps at SS, design review L4).
-* Sign-off on a clean build: F10, SIGNOFF PASS, and views/ taken from
-  its layout (F8's), which check-views passes at SS, TT and FF.
-* Stage margins, with global route at 60 ps after F8 lost 55.4 ps there
-  (F10 passes).
-* Runs repeat exactly at 8 threads: F8, F9 and F10 wrote the same
-  databases through global route, and F8, F10 and F11 the same final
-  database.
-* Release 1.0 (commit 82f9c3e): the release bars pass on its build (R1),
-  and a clean rebuild of it (F11) passes sign-off with the recorded
-  figures (runs/release.rst).
+* Clock-pin slew (F13 40.6 ps at TT).
+* Sign-off: F13, SIGNOFF PASS with 29 checks passed, views/ taken from
+  its layout, and the release bars on its build (R2).
+* Stage margins (F13 passes with +26.9 ps extracted before the ECO).
+* Release 1.0 (commit 82f9c3e, runs/release.rst).
 
 Open:
 
-* The drive limit after global route's repairs (the hook stopped with
-  EST-0104 in trial D3) and in a routed run. Trials to global route are
-  recorded in runs/drive.rst. Still to run: a routed trial with `make check-rc` and
-  `make stage-margins` on it, the stage margins re-derived from the routed
-  runs of this flow, the closure run of release 1.1 (`make signoff
-  SIGNOFF_ARGS=--record` from an empty build folder) and its `--release`
-  run.
-* A limit on the wire delay of long high-fanout nets. The analysis of
-  1.0's worst extracted paths (runs/drive_f12.rst, on F12, a rebuild of 1.0
-  that reproduced F10's figures through the extraction) puts 10% of their
-  growth from global route to the extraction in x1 stages and most of it
-  on fanout buffers with long wires, which the drive limit leaves alone
-  (runs/drive.rst).
-* Correlation at global route (195 of 200 and 54.5% in F10, in
-  signoff/pending). Four attempts are recorded in runs/correlation.rst;
+* The clock spread within clk on release 1.1's layout: 82.4 ps at SS
+  against 80 ps (F13, signoff/own_misses). The SRAMs are clocked 20 to
+  39 ps ahead of their chain's registers, and the spread without them is
+  48.2 ps. 1.0's layout read 65.2 ps. No attempt has been made on this
+  layout yet.
+* Correlation at global route (192 of 200 and 57.0% in F13, in
+  signoff/own_misses). Four attempts are recorded in runs/correlation.rst;
   the per-layer estimate cannot follow the density-dependent capacitance
-  of the routed block. It is a recorded miss, so the design is not signed
-  off as a whole.
+  of the routed block. It is a recorded miss.
+* Record data in the four-state run of the synthesized netlist is unknown
+  in every record, from registers without a reset that the RTL masks and
+  from SRAM words read before they are written (doc/verification.rst,
+  section Four-state runs). The run judges the control outputs only.
+* A clean rebuild of the release commit (as F11 was for 1.0).
+* The drive limit: off in the flow, run to global route in trials
+  (runs/drive.rst). The same limit after global route's repairs stopped
+  with EST-0104 in trial D3. A limit on the wire delay of long
+  high-fanout nets is still to be written: the analysis of 1.0's worst
+  extracted paths (runs/drive_f12.rst) puts most of their growth from
+  global route to the extraction on fanout buffers with long wires.
 
 ## Release
 
-Release 1.0 is commit 82f9c3e. It changes no stage input
-against F10's commits (0cce9a0 and 1740507), so its build is F10's layout:
-views/ holds that layout's LEF and Liberty at SS, TT and FF, and
-runs/signoff.csv the figures that F8 and F10 recorded.
+Release 1.1 is made from F13's layout. Its stage inputs are those of
+1aef0ef, and its sign-off configuration and views those of 4db3b45. The
+commits after 4db3b45 change only runs/, doc/ and the README, none of
+them an input of a stage or of sign-off but runs/signoff.csv, which holds
+F13's figures.
 
 | Run | What | Verdict |
 |---|---|---|
-| R1 | `signoff run signoff/sounder.toml --release` on F10's build, checkout at 82f9c3e | SIGNOFF PASS, 29 passed (record included); lock compared by `signoff lock` at 82f9c3e: LOCK PASS |
-| F11 | second clean checkout of 82f9c3e, empty build folder, `make signoff` (2 h 55 min on 8 threads) | SIGNOFF PASS, 29 passed; `record` passed 17 of 17 against runs/signoff.csv; databases F10's byte for byte; own checks 20 passed, 1 open (correlation), 0 failed |
+| F13 | clean checkout of 1aef0ef, empty build folder, `make signoff SIGNOFF_ARGS=--record` on 8 threads (3 h 21 min over the stages); checkout moved to 4db3b45 before the sign-off step | SIGNOFF PASS, 29 passed (lock included); own checks: 21 passed with the -bad runs, correlation open, clock_skew failed (listed since), so `make signoff` exited 2 |
+| R2 | `signoff run signoff/sounder.toml --release` on F13's build, checkout at 4db3b45 with F13's runs/signoff.csv | SIGNOFF PASS, 30 passed (record 17 of 17 against runs/signoff.csv, lock included) |
 
-1.0 is not signed off as a whole. Open row, with its figure:
+1.1 is not signed off as a whole. Open rows, with their figures:
 
 | Row | Figure | Bar |
 |---|---|---|
-| correlation (own check, signoff/pending; the release bars do not read it) | 195 of 200 endpoints within 25 ps, 54.5% of nets within 10% (F10) | 200 and 95% |
+| clock_skew (own check, signoff/own_misses) | 82.4 ps at SS (F13) | 80 ps |
+| correlation (own check, signoff/own_misses) | 192 of 200 endpoints within 25 ps, 57.0% of nets within 10% (F13) | 200 and 95% |
+
+Release 1.0 is commit 82f9c3e, made from F10's layout (runs/release.rst):
+SIGNOFF PASS on a clean build (F10), the release bars on its build (R1)
+and a clean rebuild of the commit with the recorded figures (F11).
 
 The command that rebuilds any commit from a clean checkout is `make
 signoff` (`SIGNOFF_ARGS=--record` writes runs/signoff.csv anew instead of
@@ -161,18 +166,19 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the model self-test and case check, `signoff run
 signoff/sounder.toml --only lock,design,bench,coverage,mutants`, the
-four-state Icarus run, the stage-time check on a bad log, the flow
-through placement (with the drive limit), the checks on the
-placed design (each also shown failing on a bad input), `signoff run
---early` on the placed database and the scan shift simulation on the
-placed netlist, and ends on one count line.
+four-state Icarus run on the RTL, the stage-time check on a bad log, the
+flow through placement, the four-state run on the synthesized netlist,
+the checks on the placed design (each also shown failing on a bad input),
+`signoff run --early` on the placed database and the scan shift
+simulation on the placed netlist, and ends on one count line.
 
 Stages: `make tech synth floorplan place cts grt route eco final` (each
 stage reruns only when the content of its inputs changes). `make signoff`
 builds the hand-off views and runs the whole sign-off and our own checks on
-the final layout (F10, alone on 8 threads: 2 h 14 min over the stages,
-1 h 33 min of it in detailed routing at 23.2 GB, and about 2 h 58 min to
-the end of our own checks). Other targets:
+the final layout (F13 on 8 threads: 3 h 21 min over the stages, 2 h 18 min
+of it in detailed routing at 22.3 GB, then about 26 min of sign-off and
+about 20 min of our own checks; F10 took 2 h 14 min
+over the stages). Other targets:
 `make views` and `make update-views` (hand-off views, copied into views/ by
 the second), `make check-views`, `make rc-fit` (regenerates
 flow/layer_rc.tcl from an extraction of the routed database), `make
@@ -197,6 +203,6 @@ committed.
 | constraints/ | SDC by mode (func, shift) and for the timing views |
 | flow/ | ORFS configuration and our Tcl hooks: technology set-up, cell lists, floorplan, power grid, scan, clock tree, ECO |
 | scripts/ | our own checks, reports and CI |
-| signoff/ | the sign-off configuration and the locked limits |
+| signoff/ | the sign-off configuration, the locked limits and the misses of our own checks (own_misses) |
 | doc/ | specification, plan, review, integration, flow and verification notes |
 | runs/ | run table, run records and the layout picture |
