@@ -4,7 +4,9 @@ Releases
 Release 1.1
 -----------
 
-Release 1.1 mends two defects of 1.0's RTL. A sounding that turned busy
+Release 1.1 is commit cfa7f57, made from F13's layout. Against 4db3b45,
+on which F13 was signed off, it changes only runs/, signoff/own_misses and
+the README. It mends two defects of 1.0's RTL. A sounding that turned busy
 while the clk side still saw a clk_mac reset was voided, although none of
 its records had reached the FIFO. The correction engine and the tone
 ingress now take the rising edge of the clk side's copy of the reset, so

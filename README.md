@@ -13,8 +13,8 @@ strip between the receive FFT (north) and the MAC's trigger scheduler
 
 ![Routed layout of F13, cells coloured by unit](runs/routed.png)
 
-Release 1.1 is made from F13's layout. It mends two defects of release
-1.0's RTL (commit 82f9c3e). A clk_mac reset now voids only the sounding
+Release 1.1 (commit cfa7f57) is made from F13's layout. It mends two
+defects of release 1.0's RTL (commit 82f9c3e). A clk_mac reset now voids only the sounding
 that is busy when the clk side sees the reset begin, so a sounding that
 turns busy while mac_rst_n is still low is reported once the MAC side is
 out of reset. Three registers of the power sweep now have a reset, so
@@ -127,11 +127,11 @@ Open:
 
 ## Release
 
-Release 1.1 is made from F13's layout. Its stage inputs are those of
-1aef0ef, and its sign-off configuration and views those of 4db3b45. The
-commits after 4db3b45 change only runs/, doc/ and the README, none of
-them an input of a stage or of sign-off but runs/signoff.csv, which holds
-F13's figures.
+Release 1.1 is commit cfa7f57, made from F13's layout. Its stage inputs
+are those of 1aef0ef, and its sign-off configuration and views those of
+4db3b45. The commits between 4db3b45 and cfa7f57 change only runs/,
+signoff/own_misses and the README, none of them an input of a stage or of
+sign-off but runs/signoff.csv, which holds F13's figures.
 
 | Run | What | Verdict |
 |---|---|---|
