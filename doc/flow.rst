@@ -262,7 +262,7 @@ rule is not in the estimate either, and the 60 clock nets over 20 um
 extract 23% below their layer values. A per-net correction by track
 demand, tried as a diagnostic, reached 64.2% of the nets and 178
 endpoints. No per-layer table reaches the 95% bar on this layout, and
-both targets stay open (signoff/own_misses).
+both targets stay open (signoff/pending).
 
 Every fit and figure above comes from F2 and is checked on F2 itself. F3
 is the first run whose stages estimate with the committed fit, and
@@ -363,7 +363,7 @@ extracted              -26.8 ps     +35.9 ps     +12.7 ps     +5.0 ps
 The loss from global route to the extraction was 44.4, 21.0, 32.4 and
 55.4 ps in F3, F4, F7 and F8, so it varies by more than the spread
 between the margins' runs, and the correlation target at global route
-stays open (signoff/own_misses). Sign-off's own extraction read +16.5 ps on
+stays open (signoff/pending). Sign-off's own extraction read +16.5 ps on
 F8 after the ECO, 11.5 ps better than the flow's.
 
 Hold is repaired at FF with a 10 ps margin at the tree and at global
@@ -488,7 +488,8 @@ never from an earlier ECO. It runs three sessions.
 #. flow/eco.tcl reads that SPEF at both corners and the functional SDC and
    chooses the swaps: setup by ``repair_timing -sequence vt_swap`` to zero
    slack, each pin over its slew limit at SS by the fastest flavour of its
-   driver, and each hold miss at FF by one cell a flavour slower on its
+   driver, each SRAM clocked too early at SS by a slower clock gate (see
+   below), and each hold miss at FF by one cell a flavour slower on its
    path, nearest the endpoint, whose output keeps 30 ps of setup slack
    (``ECO_HOLD_SETUP_ROOM``). A hold swap that lowers the setup WNS below
    zero is undone. A swap may only give a cell that the cell check accepts.
@@ -502,6 +503,23 @@ never from an earlier ECO. It runs three sessions.
    (flow/check_wires.tcl). It then writes 5_4_eco.odb, extracts and times
    it again, and appends to 5_4_eco.rpt. The final stage takes 5_4_eco.odb
    as 5_route.odb.
+
+The tree stage sets each SRAM's clock from its estimate of the tree, and
+that estimate reads the short SRAM branches later, against the registers,
+than they route. F13's tree stage put every SRAM at most 66 ps before the
+latest register at SS (spread 67.3 ps), and the routed layout read up to
+82.4 ps. So the ECO times every clk sink on the routed parasitics at SS,
+and each SRAM clocked more than 66 ps (``ECO_SRAM_SPREAD``) before the
+latest register gets its ICGx8DC one flavour slower, from L to R. That
+adds about 12 ps at SS and 5 ps at FF, and the gate drives the SRAM's
+clock pin alone, so no register moves. A swap goes back when hold at the
+SRAM's inputs at FF falls under 5 ps (``ECO_SRAM_HOLD``) or setup WNS at SS
+falls under zero. The 14 ps left of the 80 ps target cover the difference
+between the flow's extraction and sign-off's, which read F13's spread at
+82.8 and 82.4 ps. On F13's routed database the step swapped eight gates
+and took the spread on the flow's extraction from 82.8 to 69.7 ps, with
+hold at those SRAMs' inputs at least 12.2 ps at FF. ICGx8DC_ASAP7_75t_R
+is on the clock-tree cell list for this step only.
 
 On F3's routed database (E1, runs/cts_round4.rst) the ECO swapped ten
 cells and took setup from -26.8 to +6.8 ps, hold at FF from -6.6 to

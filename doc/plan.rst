@@ -566,7 +566,7 @@ The RTL was frozen at its state in commit be7aa54, and the outline with
 it. The first routed run (F2 in runs/, STATIONS = 16) called for no RTL
 change: the bench, the gate-level runs on both netlists, equivalence, the
 RTL comparison and the structure and crossing checks all pass on its
-netlist. Its misses are in the flow (see signoff/own_misses).
+netlist. Its misses are in the flow (see signoff/pending).
 
 The freeze was reopened once, to set the default of STATIONS from 16 to 14
 in ``sounder`` and in the four modules that take it, because 14 places

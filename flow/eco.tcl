@@ -78,6 +78,96 @@ foreach line [split $slew_text "\n"] {
   }
 }
 
+# SRAM CLOCKS
+# The tree stage sets each SRAM's clock from its estimate of the tree, which
+# reads the short SRAM branches later, against the registers, than their
+# routed wires are. Here the routed parasitics are timed: an SRAM whose clock
+# at SS arrives more than ECO_SRAM_SPREAD ps before the latest register gets
+# its clock gate one Vt slower (an ICGx8DC from L to R adds about 12 ps at SS
+# and 5 ps at FF). The gate drives the SRAM's clock pin alone, so no register
+# moves. A swap goes back when hold at the SRAM's inputs at FF falls under
+# ECO_SRAM_HOLD ps, or setup WNS at SS under its value before, where that
+# was negative, or under zero.
+proc sram_clock_latencies {} {
+  set registers {}
+  set srams {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+    set inst [$pin instance]
+    set slow [expr {[dict get $corners slow] * 1e12}]
+    if {[[$inst cell] name] eq "fakeram_256x64"} {
+      dict set srams [sta::get_full_name $inst] $slow
+    } else {
+      lappend registers $slow
+    }
+  }
+  return [list [tcl::mathfunc::max {*}$registers] [tcl::mathfunc::min {*}$registers] $srams]
+}
+
+proc sram_input_hold {sram} {
+  set worst ""
+  foreach pin [get_pins $sram/* -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] eq "clk"} continue
+    set slack [get_property $pin slack_min]
+    if {![string is double -strict $slack] || abs($slack) > 1e5} { error "eco: $sram has no hold check at [get_full_name $pin]" }
+    set worst [expr {$worst eq "" ? $slack : min($worst, $slack)}]
+  }
+  if {$worst eq ""} { error "eco: no input pins found on $sram" }
+  return $worst
+}
+
+proc sram_spread_line {} {
+  lassign [sram_clock_latencies] latest first srams
+  set earliest [tcl::mathfunc::min $first {*}[dict values $srams]]
+  return [format "latest register %.1f ps, earliest register %.1f ps, earliest SRAM %.1f ps, spread %.1f ps" \
+    $latest $first [tcl::mathfunc::min {*}[dict values $srams]] [expr {$latest - $earliest}]]
+}
+
+set slower_gate {SL L L R}
+puts $report "SRAM clocks at SS before: [sram_spread_line]"
+for {set pass 1} {$pass <= 2} {incr pass} {
+  lassign [sram_clock_latencies] latest first srams
+  set setup [sta::worst_slack_scene [sta::find_scene slow] max]
+  set trials {}
+  dict for {sram slow} $srams {
+    if {$latest - $slow <= $::env(ECO_SRAM_SPREAD)} continue
+    set clock [get_pins $sram/clk]
+    set gate [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $clock] -filter "direction == output"]]
+    set master [get_property $gate ref_name]
+    if {[llength $gate] != 1 || ![regexp {^(ICG.*_ASAP7_75t_)(SL|L)$} $master -> base flavour]} {
+      puts $report [format "SRAM clock %s at %.1f ps: gate %s has no slower flavour here, left" $sram $slow $master]
+      continue
+    }
+    set new $base[dict get $slower_gate $flavour]
+    if {![allowed $new]} {
+      puts $report [format "SRAM clock %s at %.1f ps: %s not allowed, left" $sram $slow $new]
+      continue
+    }
+    replace_cell $gate $new
+    lappend trials [list $sram $gate $master $new $slow]
+  }
+  if {[llength $trials] == 0} break
+  set after [sta::worst_slack_scene [sta::find_scene slow] max]
+  lassign [sram_clock_latencies] - - now
+  set kept 0
+  foreach trial $trials {
+    lassign $trial sram gate master new slow
+    set hold [sram_input_hold $sram]
+    if {$hold < $::env(ECO_SRAM_HOLD) || $after < min($setup, 0.0)} {
+      replace_cell $gate $master
+      puts $report [format "SRAM clock %s: %s %s to %s left, hold at its inputs %.1f ps at FF, setup WNS %.1f ps at SS" \
+        $sram [get_full_name $gate] $master $new $hold [expr {$after * 1e12}]]
+      continue
+    }
+    puts $report [format "SRAM clock %s at %.1f ps, %.1f before the latest register: %s %s to %s, now %.1f ps, hold at its inputs %.1f ps at FF" \
+      $sram $slow [expr {$latest - $slow}] [get_full_name $gate] $master $new [dict get $now $sram] $hold]
+    incr kept
+  }
+  puts "eco: SRAM clock pass $pass, [llength $trials] gates tried, $kept kept"
+  if {$kept == 0} break
+}
+puts $report "SRAM clocks at SS after: [sram_spread_line]"
+flush $report
+
 # HOLD
 # A path short of hold at FF gets one cell a Vt slower in each pass, the
 # one nearest the endpoint whose output keeps ECO_HOLD_SETUP_ROOM ps of setup

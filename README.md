@@ -105,12 +105,12 @@ Closed:
 Open:
 
 * The clock spread within clk on release 1.1's layout: 82.4 ps at SS
-  against 80 ps (F13, signoff/own_misses). The SRAMs are clocked 20 to
+  against 80 ps (F13, signoff/pending). The SRAMs are clocked 20 to
   39 ps ahead of their chain's registers, and the spread without them is
   48.2 ps. 1.0's layout read 65.2 ps. No attempt has been made on this
   layout yet.
 * Correlation at global route (192 of 200 and 57.0% in F13, in
-  signoff/own_misses). Four attempts are recorded in runs/correlation.rst;
+  signoff/pending). Four attempts are recorded in runs/correlation.rst;
   the per-layer estimate cannot follow the density-dependent capacitance
   of the routed block. It is a recorded miss.
 * Record data in the four-state run of the synthesized netlist is unknown
@@ -130,7 +130,7 @@ Open:
 Release 1.1 is commit cfa7f57, made from F13's layout. Its stage inputs
 are those of 1aef0ef, and its sign-off configuration and views those of
 4db3b45. The commits between 4db3b45 and cfa7f57 change only runs/,
-signoff/own_misses and the README, none of them an input of a stage or of
+signoff/own_misses (now signoff/pending) and the README, none of them an input of a stage or of
 sign-off but runs/signoff.csv, which holds F13's figures.
 
 | Run | What | Verdict |
@@ -142,8 +142,8 @@ sign-off but runs/signoff.csv, which holds F13's figures.
 
 | Row | Figure | Bar |
 |---|---|---|
-| clock_skew (own check, signoff/own_misses) | 82.4 ps at SS (F13) | 80 ps |
-| correlation (own check, signoff/own_misses) | 192 of 200 endpoints within 25 ps, 57.0% of nets within 10% (F13) | 200 and 95% |
+| clock_skew (own check, signoff/pending) | 82.4 ps at SS (F13) | 80 ps |
+| correlation (own check, signoff/pending) | 192 of 200 endpoints within 25 ps, 57.0% of nets within 10% (F13) | 200 and 95% |
 
 Release 1.0 is commit 82f9c3e, made from F10's layout (runs/release.rst):
 SIGNOFF PASS on a clean build (F10), the release bars on its build (R1)
@@ -203,6 +203,6 @@ committed.
 | constraints/ | SDC by mode (func, shift) and for the timing views |
 | flow/ | ORFS configuration and our Tcl hooks: technology set-up, cell lists, floorplan, power grid, scan, clock tree, ECO |
 | scripts/ | our own checks, reports and CI |
-| signoff/ | the sign-off configuration, the locked limits and the misses of our own checks (own_misses) |
+| signoff/ | the sign-off configuration, the locked limits and the misses of our own checks (pending) |
 | doc/ | specification, plan, review, integration, flow and verification notes |
 | runs/ | run table, run records and the layout picture |
