@@ -394,7 +394,7 @@ The tree stage is flow/cts.mk with our hooks before the builder
 #. The trim (flow/cts_skew.tcl) moves each register group more than 15 ps
    from the median at SS onto a tap of the tree up to 60 um away. It then
    moves each SRAM's gate onto a tap that clocks the SRAM 20 ps ahead of
-   its channel at FF, and no more than 72 ps ahead of the latest register
+   its channel at FF, and no more than 66 ps ahead of the latest register
    at SS. In F3 three passes moved 24, 10 and 4 groups and no trim buffer
    was added.
 #. Each leaf net whose worst register or SRAM pin is over 38 ps at SS in
@@ -488,7 +488,7 @@ never from an earlier ECO. It runs three sessions.
 #. flow/eco.tcl reads that SPEF at both corners and the functional SDC and
    chooses the swaps: setup by ``repair_timing -sequence vt_swap`` to zero
    slack, each pin over its slew limit at SS by the fastest flavour of its
-   driver, each SRAM clocked too early at SS by a slower clock gate (see
+   driver, each SRAM clocked too early at SS by slower clock buffers (see
    below), and each hold miss at FF by one cell a flavour slower on its
    path, nearest the endpoint, whose output keeps 30 ps of setup slack
    (``ECO_HOLD_SETUP_ROOM``). A hold swap that lowers the setup WNS below
@@ -508,18 +508,17 @@ The tree stage sets each SRAM's clock from its estimate of the tree, and
 that estimate reads the short SRAM branches later, against the registers,
 than they route. F13's tree stage put every SRAM at most 66 ps before the
 latest register at SS (spread 67.3 ps), and the routed layout read up to
-82.4 ps. So the ECO times every clk sink on the routed parasitics at SS,
-and each SRAM clocked more than 66 ps (``ECO_SRAM_SPREAD``) before the
-latest register gets its ICGx8DC one flavour slower, from L to R. That
-adds about 12 ps at SS and 5 ps at FF, and the gate drives the SRAM's
-clock pin alone, so no register moves. A swap goes back when hold at the
-SRAM's inputs at FF falls under 5 ps (``ECO_SRAM_HOLD``) or setup WNS at SS
-falls under zero. The 14 ps left of the 80 ps target cover the difference
-between the flow's extraction and sign-off's, which read F13's spread at
-82.8 and 82.4 ps. On F13's routed database the step swapped eight gates
-and took the spread on the flow's extraction from 82.8 to 69.7 ps, with
-hold at those SRAMs' inputs at least 12.2 ps at FF. ICGx8DC_ASAP7_75t_R
-is on the clock-tree cell list for this step only.
+82.4 ps. So the ECO times every clk sink on the routed parasitics at SS.
+For each SRAM more than 66 ps (``ECO_SRAM_SPREAD``) before the latest
+register, the clock buffers above its gate are tried one flavour slower
+(SLVT to LVT adds 4 to 7 ps at SS), nearest the gate first. A swap is kept
+only if the SRAM gains, no register ends later than the latest one did,
+setup WNS at SS loses less than 1 ps and hold at every SRAM's inputs at FF
+keeps 5 ps (``ECO_SRAM_HOLD``). The passes end when no SRAM is outside or a
+pass keeps nothing. The clock gate itself stays an ICGx8DC in LVT, because
+the scan flush has a model of that flavour only. The 14 ps left of the
+80 ps target cover the difference between the flow's extraction and
+sign-off's, which read F13's spread at 82.8 and 82.4 ps.
 
 On F3's routed database (E1, runs/cts_round4.rst) the ECO swapped ten
 cells and took setup from -26.8 to +6.8 ps, hold at FF from -6.6 to

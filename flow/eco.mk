@@ -8,11 +8,9 @@ ECO_SCRIPTS = flow/eco.tcl flow/eco_apply.tcl flow/eco_extract.tcl flow/eco_timi
 ECO_CELLS = $(wildcard flow/cells/*.txt)
 ECO_INPUTS = $(RESULTS)/5_3_fillcell.odb $(REPORTS)/5_route_drc.rpt flow/config.mk flow/eco.mk $(ECO_SCRIPTS) $(ECO_CELLS) constraints
 
-# Setup is repaired to zero slack by Vt swaps alone (flow/eco.tcl). An SRAM
-# clocked more than ECO_SRAM_SPREAD ps before the latest register at SS gets
-# a slower clock gate while hold at its inputs keeps ECO_SRAM_HOLD ps at FF;
-# 66 ps leaves 14 ps of the 80 ps spread for the difference between this
-# extraction and sign-off's.
+# Setup is repaired to zero slack by Vt swaps alone (flow/eco.tcl). The
+# SRAM spread of 66 ps leaves 14 ps of the 80 ps target for the difference
+# between this extraction and sign-off's.
 ECO_SETTINGS = NUM_CORES=8 ECO_SDC=$(CURDIR)/constraints/func.sdc ECO_SETUP_MARGIN=0 ECO_HOLD_SETUP_ROOM=30 \
 	ECO_SRAM_SPREAD=66 ECO_SRAM_HOLD=5
 

@@ -79,17 +79,16 @@ foreach line [split $slew_text "\n"] {
 }
 
 # SRAM CLOCKS
-# The tree stage sets each SRAM's clock from its estimate of the tree, which
-# reads the short SRAM branches later, against the registers, than their
-# routed wires are. Here the routed parasitics are timed: an SRAM whose clock
-# at SS arrives more than ECO_SRAM_SPREAD ps before the latest register gets
-# its clock gate one Vt slower (an ICGx8DC from L to R adds about 12 ps at SS
-# and 5 ps at FF). The gate drives the SRAM's clock pin alone, so no register
-# moves. A swap goes back when hold at the SRAM's inputs at FF falls under
-# ECO_SRAM_HOLD ps, or setup WNS at SS under its value before, where that
-# was negative, or under zero.
-proc sram_clock_latencies {} {
-  set registers {}
+# The tree stage's estimate reads the SRAM branches late against the
+# registers, so an SRAM can route further ahead of the latest register than
+# the spread allows. For each SRAM more than ECO_SRAM_SPREAD ps ahead at SS,
+# the clock buffers above its gate go one Vt slower, nearest first. The gate
+# itself stays LVT, the only flavour that the scan flush models. A swap goes
+# back unless the SRAM gains, no register ends later than the latest one
+# before, setup WNS at SS loses under 1 ps and hold at the SRAM's inputs at
+# FF keeps ECO_SRAM_HOLD ps.
+proc clock_latencies {} {
+  set latest 0.0
   set srams {}
   dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
     set inst [$pin instance]
@@ -97,10 +96,11 @@ proc sram_clock_latencies {} {
     if {[[$inst cell] name] eq "fakeram_256x64"} {
       dict set srams [sta::get_full_name $inst] $slow
     } else {
-      lappend registers $slow
+      set latest [expr {max($latest, $slow)}]
     }
   }
-  return [list [tcl::mathfunc::max {*}$registers] [tcl::mathfunc::min {*}$registers] $srams]
+  if {[dict size $srams] != 16} { error "eco: found [dict size $srams] SRAM clock pins, expected 16" }
+  return [list $latest $srams]
 }
 
 proc sram_input_hold {sram} {
@@ -115,57 +115,74 @@ proc sram_input_hold {sram} {
   return $worst
 }
 
-proc sram_spread_line {} {
-  lassign [sram_clock_latencies] latest first srams
-  set earliest [tcl::mathfunc::min $first {*}[dict values $srams]]
-  return [format "latest register %.1f ps, earliest register %.1f ps, earliest SRAM %.1f ps, spread %.1f ps" \
-    $latest $first [tcl::mathfunc::min {*}[dict values $srams]] [expr {$latest - $earliest}]]
+# Clock buffers from the SRAM's gate up towards the root.
+proc gate_buffers {sram} {
+  set found {}
+  set pin [get_pins $sram/clk]
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} break
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {$depth == 0} {
+      set pin [get_pins [get_full_name $cell]/CLK]
+      continue
+    }
+    if {![string match BUF* $master]} break
+    lappend found $cell
+    set pin [get_pins [get_full_name $cell]/A]
+  }
+  return $found
 }
 
-set slower_gate {SL L L R}
-puts $report "SRAM clocks at SS before: [sram_spread_line]"
-for {set pass 1} {$pass <= 2} {incr pass} {
-  lassign [sram_clock_latencies] latest first srams
-  set setup [sta::worst_slack_scene [sta::find_scene slow] max]
-  set trials {}
-  dict for {sram slow} $srams {
-    if {$latest - $slow <= $::env(ECO_SRAM_SPREAD)} continue
-    set clock [get_pins $sram/clk]
-    set gate [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $clock] -filter "direction == output"]]
-    set master [get_property $gate ref_name]
-    if {[llength $gate] != 1 || ![regexp {^(ICG.*_ASAP7_75t_)(SL|L)$} $master -> base flavour]} {
-      puts $report [format "SRAM clock %s at %.1f ps: gate %s has no slower flavour here, left" $sram $slow $master]
-      continue
-    }
-    set new $base[dict get $slower_gate $flavour]
-    if {![allowed $new]} {
-      puts $report [format "SRAM clock %s at %.1f ps: %s not allowed, left" $sram $slow $new]
-      continue
-    }
-    replace_cell $gate $new
-    lappend trials [list $sram $gate $master $new $slow]
-  }
-  if {[llength $trials] == 0} break
-  set after [sta::worst_slack_scene [sta::find_scene slow] max]
-  lassign [sram_clock_latencies] - - now
+proc spread_line {} {
+  lassign [clock_latencies] latest srams
+  set first [tcl::mathfunc::min {*}[dict values $srams]]
+  return [format "latest register %.1f ps, earliest SRAM %.1f ps, %.1f ps apart" $latest $first [expr {$latest - $first}]]
+}
+
+set slower_buffer {SL L L R}
+set tried {}
+lassign [clock_latencies] ceiling srams
+puts $report "SRAM clocks at SS before: [spread_line]"
+for {set pass 1} {$pass <= 4} {incr pass} {
   set kept 0
-  foreach trial $trials {
-    lassign $trial sram gate master new slow
-    set hold [sram_input_hold $sram]
-    if {$hold < $::env(ECO_SRAM_HOLD) || $after < min($setup, 0.0)} {
-      replace_cell $gate $master
-      puts $report [format "SRAM clock %s: %s %s to %s left, hold at its inputs %.1f ps at FF, setup WNS %.1f ps at SS" \
-        $sram [get_full_name $gate] $master $new $hold [expr {$after * 1e12}]]
-      continue
+  set order {}
+  dict for {sram slow} $srams { lappend order [list $sram $slow] }
+  foreach entry [lsort -real -index 1 $order] {
+    set sram [lindex $entry 0]
+    set slow [dict get $srams $sram]
+    if {$ceiling - $slow <= $::env(ECO_SRAM_SPREAD)} continue
+    foreach buffer [gate_buffers $sram] {
+      set name [get_full_name $buffer]
+      set master [get_property $buffer ref_name]
+      if {[dict exists $tried $name] || ![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> base flavour]} continue
+      set new $base[dict get $slower_buffer $flavour]
+      if {![allowed $new]} continue
+      dict set tried $name 1
+      set setup [sta::worst_slack_scene [sta::find_scene slow] max]
+      replace_cell $buffer $new
+      lassign [clock_latencies] latest srams_now
+      set gain [expr {[dict get $srams_now $sram] - $slow}]
+      set loss [expr {($setup - [sta::worst_slack_scene [sta::find_scene slow] max]) * 1e12}]
+      set hold [tcl::mathfunc::min {*}[lmap memory [dict keys $srams] {sram_input_hold $memory}]]
+      if {$gain < 0.5 || $latest > $ceiling || $loss >= 1.0 || $hold < $::env(ECO_SRAM_HOLD)} {
+        replace_cell $buffer $master
+        puts $report [format "SRAM clock %s at %.1f ps: %s %s to %s left (gain %.1f ps, latest register %.1f ps, setup loss %.1f ps, SRAM hold %.1f ps)" \
+          $sram $slow $name $master $new $gain $latest $loss $hold]
+        continue
+      }
+      puts $report [format "SRAM clock %s at %.1f ps, %.1f ahead of the latest register: %s %s to %s, now %.1f ps, SRAM hold %.1f ps at FF" \
+        $sram $slow [expr {$ceiling - $slow}] $name $master $new [dict get $srams_now $sram] $hold]
+      set srams $srams_now
+      incr kept
+      break
     }
-    puts $report [format "SRAM clock %s at %.1f ps, %.1f before the latest register: %s %s to %s, now %.1f ps, hold at its inputs %.1f ps at FF" \
-      $sram $slow [expr {$latest - $slow}] [get_full_name $gate] $master $new [dict get $now $sram] $hold]
-    incr kept
   }
-  puts "eco: SRAM clock pass $pass, [llength $trials] gates tried, $kept kept"
+  puts "eco: SRAM clock pass $pass, $kept buffers slowed"
   if {$kept == 0} break
 }
-puts $report "SRAM clocks at SS after: [sram_spread_line]"
+puts $report "SRAM clocks at SS after: [spread_line]"
 flush $report
 
 # HOLD
