@@ -520,6 +520,12 @@ the scan flush has a model of that flavour only. The 14 ps left of the
 80 ps target cover the difference between the flow's extraction and
 sign-off's, which read F13's spread at 82.8 and 82.4 ps.
 
+On F13's routed database (E3) the step slowed 13 buffers from SLVT to
+LVT in three passes, seven of them at the first level above a gate.
+``make clock-skew`` on sign-off's parasitics then read 66.7 ps at SS and
+52.5 ps at FF, setup at SS rose from +56.5 to +57.2 ps, and the worst
+SRAM input hold at FF fell from 18.1 to 15.2 ps.
+
 On F3's routed database (E1, runs/cts_round4.rst) the ECO swapped ten
 cells and took setup from -26.8 to +6.8 ps, hold at FF from -6.6 to
 +0.3 ps and the slew misses from 17 to 0, with no net left without a wire.

@@ -131,17 +131,33 @@ F13    1aef0ef (clean  sign-off   +56.5      0           +3.4 ps   0 at global  
 R2     4db3b45 on      sign-off   +56.5      0           +3.4 ps   (F13's          0      9,269 (55,719 cells)
        F13's build     --release  (ext.)     (ext.)      (ext.)    layout)
                        (PASS)
+E2     2686951 on      sign-off   +56.5      0           +3.4 ps   (F13's          0      9,269 (55,719 cells)
+       a copy of       (PASS; own (ext.)     (ext.)      (ext.)    layout)
+       F13's build     scan flush
+                       failed)
+F14    2686951 (clean  clock      not read   not read    not read  not run         not    not read
+       checkout)       tree,                                                       run
+                       stopped
+E3     517f28b on      sign-off   +57.2      0           +5.3 ps   (F13's          0      9,269 (55,719 cells)
+       a copy of       (PASS)     (ext.)     (ext.)      (ext.)    layout)
+       F13's build
+R3     517f28b on      sign-off   +57.2      0           +5.3 ps   (F13's          0      9,269 (55,719 cells)
+       E3's build      --release  (ext.)     (ext.)      (ext.)    layout)
+                       (PASS)
+F15    517f28b (1.2,   sign-off   +57.2      0           +5.3 ps   0 at global     0      9,269 (55,719 cells)
+       clean           (PASS)     (ext.)     (ext.)      (ext.)    route
+       checkout)
 =====  ==============  =========  =========  ==========  ========  ==============  =====  =========================
 
 Records: placement.rst (P1 to P3), cts_stock.rst (C0), cts_trunk.rst (C1 to
 C3; C1 and C3 stopped on the hold buffer limit and are in the record
 only), cts_round2.rst (C4 to C8; C5 to C7 are in the record only),
-route.rst (F1 to F5b, F7 to F10), release.rst (R1, F11, F13, R2), drive.rst (F12, D1 to D4), stations.rst (C1, S14), cts_round3.rst (T1, T2, C5,
+route.rst (F1 to F5b, F7 to F10), release.rst (R1, F11, F13, R2, E2, F14, E3, R3, F15), drive.rst (F12, D1 to D4), stations.rst (C1, S14), cts_round3.rst (T1, T2, C5,
 C7), correlation.rst (attempts on F2's extraction and the split of F3),
 cts_round4.rst (E1, G1 to G7, P4), clock_slew.rst (G8 to G13, S1 to S3, F6, F7's tree).
 
 The layout pictures placed.png (F8, whose placement is F7's) and
-routed.png (F13), fill cells left out, are drawn from the databases by scripts/layout_boxes.tcl and
+routed.png (F13, whose placement and wires F15 keeps), fill cells left out, are drawn from the databases by scripts/layout_boxes.tcl and
 scripts/layout_picture.py (cells coloured by unit, where the flattened
 netlist keeps the unit in the name; SRAMs black, taps light grey, unnamed
 cells mid grey). routed_wires.png is the final report's routing image of

@@ -1,6 +1,180 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is commit 517f28b, made from F15's layout. Its RTL is release
+1.1's. Every stage up to detailed routing has release 1.1's inputs, so
+F15's placement and wiring are F13's. The ECO stage now also slows the
+clock buffers above each SRAM that routes more than 66 ps ahead of the
+latest register at SS (doc/flow.rst, section *ECO after detailed route*),
+because F13's spread within clk read 82.4 ps at SS against 80 ps.
+
+The cause
+~~~~~~~~~
+
+F13's tree stage put every SRAM within 66 ps of the latest register at SS
+on its estimate (67.3 ps of spread over all sinks). Routed and extracted,
+the latest register came 12 ps earlier than the estimate and the SRAMs up
+to 30 ps earlier, so the spread grew to 82.4 ps. The SRAM branches are
+short (a tap net, one ICGx8DC, one pin), and the stage's estimate reads
+them later against the long register branches than they route. The
+offsets after the tree stage and after routing, at SS::
+
+    chain[1].u_ram_p0_h1.u_mem   tree stage 380.8 ps   routed 351.6 ps
+    chain[0].u_ram_p1_h1.u_mem   tree stage 385.4 ps   routed 355.4 ps
+    latest register              tree stage 446.4 ps   routed 434.0 ps
+
+E2: an RVT gate for each early SRAM
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+E2 is commit 2686951, whose ECO swapped the ICGx8DC of each SRAM more than
+66 ps ahead of the latest register from LVT to RVT (+12 ps at SS, +5 ps at
+FF). It ran ``make eco``, ``make final`` and ``make signoff`` on a copy of
+F13's build, so its stages up to detailed routing are F13's. Eight gates
+were swapped, ``make clock-skew`` read 69.6 ps at SS and 54.2 ps at FF,
+and sign-off ended SIGNOFF PASS with 30 checks. Our own scan flush and its
+bad case failed::
+
+    FAIL netlist: no model for ICGx8DC_ASAP7_75t_R (\chain[0].u_ram_p0_h0.u_gate.u_icg)
+    SCAN FLUSH FAIL: no chains traced
+
+The scan flush models only the LVT clock gates, so the gate stays LVT.
+F14, the clean build of 2686951, was stopped in its tree stage.
+
+E3: slower clock buffers above the gate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+E3 is commit 517f28b on a copy of F13's build, ``make eco``, ``make
+final`` and ``make signoff`` with ``SIGNOFF_CORES=4``. The ECO tried the
+clock buffers above each early SRAM's gate one flavour slower and kept 13
+of 14, all SLVT to LVT, in three passes. From 5_4_eco.rpt::
+
+    SRAM clocks at SS before: latest register 441.2 ps, earliest SRAM 358.4 ps, 82.8 ps apart
+    SRAM clock chain[1].u_ram_p0_h1.u_mem at 358.4 ps, 82.8 ahead of the latest register: clkbuf_leaf_15_clk BUFx12_ASAP7_75t_SL to BUFx12_ASAP7_75t_L, now 364.7 ps, SRAM hold 16.8 ps at FF
+    SRAM clock chain[2].u_ram_p1_h1.u_mem at 373.5 ps: delaybuf_16_clk BUFx12_ASAP7_75t_SL to BUFx12_ASAP7_75t_L left (gain 7.2 ps, latest register 441.4 ps, setup loss 0.0 ps, SRAM hold 15.1 ps)
+    SRAM clocks at SS after: latest register 441.1 ps, earliest SRAM 374.2 ps, 67.0 ps apart
+    after, extracted again: setup WNS 35.443 ps and TNS 0.000 ps at SS, hold WNS 2.294 ps at FF, 0 slew and 0 capacitance violations
+
+(Excerpt.) The one swap that was left would have made a register
+0.2 ps later than the latest one before.
+
+==========================  ==============  ==============  ==============
+Figure                      F13             E2              E3
+==========================  ==============  ==============  ==============
+spread within clk, SS       82.4 ps         69.6 ps         66.7 ps
+spread within clk, FF       57.8 ps         54.2 ps         52.5 ps
+spread without SRAMs, SS    48.2 ps         48.3 ps         45.7 ps
+setup at SS                 +56.5 ps        +56.5 ps        +57.2 ps
+hold at FF                  +3.4 ps         +3.4 ps         +5.3 ps
+worst SRAM input hold, FF   +18.1 ps        +13.7 ps        +15.2 ps
+cells swapped by the ECO    4               12              17
+scan flush                  passed          failed          passed
+==========================  ==============  ==============  ==============
+
+E3's own sign-off, ``make signoff`` with F13's runs/signoff.csv, ended
+SIGNOFF PASS with 30 checks (``record`` 17 of 17), and our own checks
+passed, 22 with the ``-bad`` runs, except correlation, which is listed::
+
+    correlation: FAIL endpoint slack: 189 of 200 within 25 ps
+    correlation: FAIL net capacitance: 57.0% within 10%, at least 95% needed
+
+F13 read 192 of 200 on the same global route. The 13 slower buffers move
+the extracted slack of paths around the early SRAMs, which the global
+route estimate, taken before the ECO, does not see.
+
+R3 is ``signoff run signoff/sounder.toml -D run=flow --release --out
+build/signoff/release -j 4`` on E3's build, started once E3's sign-off
+step had ended. No stage reran, and it ended SIGNOFF PASS with 30 checks
+(``record`` 17 of 17 against F13's figures) in 33 minutes.
+
+F15: the clean build of the release commit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+F15 is ``make signoff SIGNOFF_ARGS=--record`` from an empty build folder
+on a clean checkout of 517f28b, on 8 threads. A clean CI run of 517f28b
+shared the machine for 29 minutes during detailed routing, and E3's and
+R3's sign-off runs during its first 75 minutes. ``make stage-times``::
+
+    Stage                       Time  CPU/wall   Peak memory
+    synthesis             1 min 29 s       1.1        789 MB
+    floorplan             1 min 11 s       1.1        987 MB
+    placement             7 min 51 s       2.2      1,566 MB
+    clock tree           18 min 53 s       1.8      2,166 MB
+    global route          7 min 58 s       4.1      2,320 MB
+    detailed route        1 h 47 min       7.3     23,234 MB
+    ECO                   6 min 10 s       1.4      2,812 MB
+    final                 4 min 22 s       1.3      2,610 MB
+    total                 2 h 35 min
+    threads: 8
+
+The synthesized netlist and the databases after placement, the tree
+stage, global route and the router's fill (5_3_fillcell.odb) are
+byte-equal to F13's, and the ECO's and final databases to E3's, so every
+figure of E3 above is F15's too. The ECO report equals E3's line for
+line.
+
+The sign-off step::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    PASS  slack        36 of 36 items passed, 196 s
+    PASS  crossings    6 of 6 items passed, 197 s
+    PASS  ir           2 of 2 items passed, 1033 s
+    PASS  drc          3 of 3 items passed, 1071 s
+    PASS  gatesim      24 of 24 items passed, 1130 s
+    PASS  mutants      2 of 2 items passed, 1172 s
+            note: survivor 106 (control): rtl/despreader.v:43: chain[1].u_despreader.channel_active stuck at 1
+    PASS  rtl          6 of 6 items passed, 1278 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    figures: bench_symbol_cycles=2048 bench_latency_cycles=2132 synth_cells=50283 die_area_um2=29413
+      core_area_um2=27352 cell_area_um2=9269 wire_length_um=4.2082e+05 power_mw=57.932 period_ns=1
+      setup_slack_ns=0.057211 hold_slack_ns=0.005294 timed_endpoints=49343 exceptions=11
+      excepted_endpoints=376 max_delays_ns=1
+    SIGNOFF PASS sounder: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+(Excerpt; the 29 passed checks are each listed in the run's log.)
+``rebuilt`` passed on the views that E3 wrote, so views/ in 517f28b equals
+this rebuild. runs/signoff.csv now holds F15's figures.
+
+Our own checks::
+
+    own: PASS check_cells
+    own: PASS check_floorplan
+    own: PASS check_wires
+    own: PASS cts_slew
+    own: PASS clock_skew
+    own: PASS sram_hold
+    own: PASS stage_margins
+    own: OPEN correlation (in signoff/pending)
+    own: PASS scan_flush
+    own: PASS xcheck
+    own: PASS xcheck_netlist
+    own: PASS check_views
+    ...
+    own checks: 22 passed, 1 open, 0 failed
+
+The 22 passed include the ``-bad`` run of each check, which failed on its
+bad input as it must, and ``make signoff`` exited 0. The clock spread
+within clk and the SRAM hold::
+
+    clock_skew: clk slow spread 66.7 ps, earliest chain[1].u_ram_p0_h1.u_mem/clk, latest u_sweep.gather_centre[106]$_DFF_P_/CLK
+    clock_skew: clk fast spread 52.5 ps, earliest chain[0].u_ram_p1_h1.u_mem/clk, latest chain[1].u_group_sum.alt_partial_q[2]$_DFFE_PP_/CLK
+    sram_hold: worst 15.2 ps at chain[1].u_ram_p1_h1.u_mem/wd_in[47]
+
+Correlation read 189 of 200 endpoints and 57.0% of nets, as on E3, and
+the stage margins held as on F13 (-25.4, 0.0 and +0.2 ps against +26.9 ps
+extracted before the ECO). The views took 7 minutes, the sign-off step
+21 and our own checks 29, 3 h 35 min in all.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+No release bars were run on F15's own build. R3 ran them on E3's, whose
+databases equal F15's. The correlation target stays open, and no new
+attempt on it was made with this release.
+
 Release 1.1
 -----------
 

@@ -11,24 +11,18 @@ with sixteen 256x64 SRAMs and about 50,000 placed standard cells, in a long
 strip between the receive FFT (north) and the MAC's trigger scheduler
 (south).
 
-![Routed layout of F13, cells coloured by unit](runs/routed.png)
+![Routed layout of F13, which F15 keeps, cells coloured by unit](runs/routed.png)
 
-Release 1.1 (commit cfa7f57) is made from F13's layout. It mends two
-defects of release 1.0's RTL (commit 82f9c3e). A clk_mac reset now voids only the sounding
-that is busy when the clk side sees the reset begin, so a sounding that
-turns busy while mac_rst_n is still low is reported once the MAC side is
-out of reset. Three registers of the power sweep now have a reset, so
-`rec_valid` stays known in a four-state simulation of the synthesized
-netlist. The flow is 1.0's. F13 is `make signoff SIGNOFF_ARGS=--record`
-from an empty build folder on a clean checkout of 1aef0ef, with the
-checkout moved before the sign-off step to 4db3b45, which adds the views
-taken from F13's layout and one crossing name that its netlist needs. It
-ends SIGNOFF PASS, and the release bars pass on its build (R2). Our own
-checks leave two rows open: the clock spread
-within clk (82.4 ps against 80 ps, where 1.0 read 65.2 ps) and
-correlation at global route (192 of 200 endpoints and 57.0% of nets,
-against 200 and 95%). So 1.1 is **not signed off as a whole**. No clean
-rebuild of the release commit itself has been run yet.
+Release 1.2 (commit 517f28b) is made from F15's layout. F15 is `make
+signoff SIGNOFF_ARGS=--record` from an empty build folder on a clean
+checkout of 517f28b. Its placement and wiring are those of release 1.1's
+layout (F13), since every stage up to detailed routing has the same
+inputs, and its ECO stage now also slows the clock buffers above each SRAM
+that routes too far ahead of the latest register, which brings the clock
+spread within clk under its 80 ps target. F15 ends SIGNOFF PASS, and every
+one of our own checks passes except correlation at global route, a listed
+miss. The RTL and its two mends are release 1.1's (commit cfa7f57), and
+release 1.0 is commit 82f9c3e.
 
 The drive limit (doc/flow.rst, section *Drive limit*) is in the tree but
 off (`DRIVE_WIRE_LIMIT` empty in flow/place.mk). It has been run to
@@ -36,28 +30,28 @@ global route in trials only (runs/drive.rst).
 
 ## Targets and results
 
-F13 is release 1.1's layout and F10 release 1.0's. runs/signoff.csv holds
-F13's figures.
+F15 is release 1.2's layout and F13 release 1.1's. runs/signoff.csv holds
+F15's figures.
 
-| Target | Specification | 1.1: F13 (1aef0ef, sign-off at 4db3b45) | 1.0: F10 (0cce9a0, sign-off at 1740507) | Source |
+| Target | Specification | 1.2: F15 (517f28b, clean checkout) | 1.1: F13 (1aef0ef, sign-off at 4db3b45) | Source |
 |---|---|---|---|---|
-| clk | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup +56.5 ps at SS, hold +3.4 ps at FF | setup +16.5 ps, hold +2.2 ps | sign-off |
+| clk | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup +57.2 ps at SS, hold +5.3 ps at FF | setup +56.5 ps, hold +3.4 ps | sign-off |
 | clk_mac | 400 MHz, asynchronous | met | met | sign-off |
 | HE-LTF symbol | 2,048 tones in 2,048 cycles | 2,048 cycles | 2,048 cycles | sign-off |
 | Latency, last tone to last record | at most 2,200 clk cycles | 2,132 cycles | 2,132 cycles | sign-off |
-| Placed standard cells | about 50,000 | 54,459 placed with taps (50,538 without), 55,719 routed without taps and fill; 47,253 in sign-off's size count, buffers and ties aside | 50,119 placed at S14, 55,556 routed | flow, sign-off |
+| Placed standard cells | about 50,000 | 54,459 placed with taps (50,538 without), 55,719 routed without taps and fill; 47,253 in sign-off's size count, buffers and ties aside | the same | flow, sign-off |
 | Die area | 29,413 um2 at most | 29,413 um2 | 29,413 um2 | sign-off |
-| SLVT share | at most 28% of instances | 12.5% | 12.8% | check_cells |
-| Clock-pin slew | 60 ps at TT | 40.6 ps, 0 pins over | 44.2 ps, 0 pins over | sign-off |
-| Clock skew within clk | 80 ps | 82.4 ps at SS (open), 57.8 ps at FF, SRAMs included | 65.2 ps, 51.4 ps | make clock-skew |
-| SRAM hold at FF | met | worst +18.1 ps | worst +18.6 ps | make sram-hold |
-| Power and IR drop | 2% static drop | 57.9 mW on the workload, 1.13% (VSS) | 58.5 mW, 1.14% | sign-off |
+| SLVT share | at most 28% of instances | 12.5% | 12.5% | check_cells |
+| Clock-pin slew | 60 ps at TT | 40.6 ps, 0 pins over | 40.6 ps, 0 pins over | sign-off |
+| Clock skew within clk | 80 ps | 66.7 ps at SS, 52.5 ps at FF, SRAMs included | 82.4 ps at SS (missed), 57.8 ps at FF | make clock-skew |
+| SRAM hold at FF | met | worst +15.2 ps | worst +18.1 ps | make sram-hold |
+| Power and IR drop | 2% static drop | 57.9 mW on the workload, 1.13% (VSS) | 57.9 mW, 1.13% (VSS) | sign-off |
 | Routing, DRC, LVS | clean | 0 router violations, DRC and LVS passed, no net without a wire | the same | sign-off, make check-wires |
-| Mutants, coverage | 26 of 30, 14 of 20 in control; 90% | 30 of 30, 19 of 20 in control; 100% of lines and branches | passed; 100% | sign-off |
-| Correlation at global route | 200 worst endpoints within 25 ps, 95% of nets within 10% | 192 of 200, 57.0% (open) | 195 of 200, 54.5% (open) | make check-rc |
-| Stage margins | never above the extracted WNS before the ECO | met: -25.4, 0.0, +0.2 ps against +26.9 ps | met: -9.3, -0.3, +0.3 ps against +5.0 ps | make stage-margins |
-| Four-state run | no control output unknown after reset | passed on the RTL and on the synthesized netlist (record data unknown on the netlist, listed) | RTL only | make xcheck, make xcheck-netlist |
-| Hand-off views | within 5 ps of flat timing; equal to a rebuild | views/ from F13; check-views passed at SS, TT and FF (worst difference 1.75 ps) | check-views passed at SS, TT and FF | make check-views, sign-off |
+| Mutants, coverage | 26 of 30, 14 of 20 in control; 90% | 30 of 30, 19 of 20 in control; 100% of lines and branches | the same | sign-off |
+| Correlation at global route | 200 worst endpoints within 25 ps, 95% of nets within 10% | 189 of 200, 57.0% (open) | 192 of 200, 57.0% (open) | make check-rc |
+| Stage margins | never above the extracted WNS before the ECO | met: -25.4, 0.0, +0.2 ps against +26.9 ps | the same | make stage-margins |
+| Four-state run | no control output unknown after reset | passed on the RTL and on the synthesized netlist (record data unknown on the netlist, listed) | the same | make xcheck, make xcheck-netlist |
+| Hand-off views | within 5 ps of flat timing; equal to a rebuild | views/ from E3, equal to F15's rebuild; check-views passed at SS, TT and FF | views/ from F13 | make check-views, sign-off |
 
 ## Frozen outline and station count
 
@@ -94,30 +88,31 @@ Closed:
   trim, leaf driver clones against a tree-stage slew target checked before
   detailed routing, the scan_en tree, hold repair with HB cells and extra
   hold at the SRAM and input-port registers, and the ECO stage (Vt swaps
-  for setup, slew and hold, applied to a fresh routed database and checked
-  for lost wires).
-* Clock-pin slew (F13 40.6 ps at TT).
-* Sign-off: F13, SIGNOFF PASS with 29 checks passed, views/ taken from
-  its layout, and the release bars on its build (R2).
-* Stage margins (F13 passes with +26.9 ps extracted before the ECO).
-* Release 1.0 (commit 82f9c3e, runs/release.rst).
+  for setup, slew, SRAM clock spread and hold, applied to a fresh routed
+  database and checked for lost wires).
+* Clock spread within clk (F15 66.7 ps at SS, 52.5 ps at FF) and clock-pin
+  slew (F15 40.6 ps at TT).
+* Sign-off: F15, SIGNOFF PASS from an empty build folder on a clean
+  checkout of the release commit, views/ equal to its rebuild.
+* Stage margins (F15 passes with +26.9 ps extracted before the ECO).
+* Releases 1.0 (82f9c3e) and 1.1 (cfa7f57), runs/release.rst.
 
 Open:
 
-* The clock spread within clk on release 1.1's layout: 82.4 ps at SS
-  against 80 ps (F13, signoff/pending). The SRAMs are clocked 20 to
-  39 ps ahead of their chain's registers, and the spread without them is
-  48.2 ps. 1.0's layout read 65.2 ps. No attempt has been made on this
-  layout yet.
-* Correlation at global route (192 of 200 and 57.0% in F13, in
-  signoff/pending). Four attempts are recorded in runs/correlation.rst;
+* Correlation at global route (189 of 200 and 57.0% in F15, in
+  signoff/pending). F15's global route is F13's (192 of 200), and the 13
+  clock buffers that its ECO slows are not in the estimate. The endpoint
+  figure is below the 195 of 200 of release 1.0's layout, and a better one
+  needs a new layout. Four attempts are recorded in runs/correlation.rst;
   the per-layer estimate cannot follow the density-dependent capacitance
   of the routed block. It is a recorded miss.
+* The tree stage's estimate of the SRAM branches. It still reads them
+  later against the registers than they route (F13: 67.3 ps at the stage,
+  82.4 ps routed), and the ECO corrects the spread on the routed layout.
 * Record data in the four-state run of the synthesized netlist is unknown
   in every record, from registers without a reset that the RTL masks and
   from SRAM words read before they are written (doc/verification.rst,
   section Four-state runs). The run judges the control outputs only.
-* A clean rebuild of the release commit (as F11 was for 1.0).
 * The drive limit: off in the flow, run to global route in trials
   (runs/drive.rst). The same limit after global route's repairs stopped
   with EST-0104 in trial D3. A limit on the wire delay of long
@@ -127,27 +122,25 @@ Open:
 
 ## Release
 
-Release 1.1 is commit cfa7f57, made from F13's layout. Its stage inputs
-are those of 1aef0ef, and its sign-off configuration and views those of
-4db3b45. The commits between 4db3b45 and cfa7f57 change only runs/,
-signoff/own_misses (now signoff/pending) and the README, none of them an input of a stage or of
-sign-off but runs/signoff.csv, which holds F13's figures.
+Release 1.2 is commit 517f28b, made from F15's layout (runs/release.rst).
 
 | Run | What | Verdict |
 |---|---|---|
-| F13 | clean checkout of 1aef0ef, empty build folder, `make signoff SIGNOFF_ARGS=--record` on 8 threads (3 h 21 min over the stages); checkout moved to 4db3b45 before the sign-off step | SIGNOFF PASS, 29 passed (lock included); own checks: 21 passed with the -bad runs, correlation open, clock_skew failed (listed since), so `make signoff` exited 2 |
-| R2 | `signoff run signoff/sounder.toml --release` on F13's build, checkout at 4db3b45 with F13's runs/signoff.csv | SIGNOFF PASS, 30 passed (record 17 of 17 against runs/signoff.csv, lock included) |
+| F15 | clean checkout of 517f28b, empty build folder, `make signoff SIGNOFF_ARGS=--record` on 8 threads (2 h 35 min over the stages) | SIGNOFF PASS, 29 passed (lock and rebuilt included); own checks: 22 passed with the -bad runs, correlation open; `make signoff` exited 0 |
+| E3 | the ECO stage of 517f28b and everything after it on a copy of F13's build, `make signoff` | SIGNOFF PASS, 30 passed; own checks: 22 passed with the -bad runs, correlation open |
+| R3 | `signoff run signoff/sounder.toml --release` on E3's build, with F13's runs/signoff.csv | SIGNOFF PASS, 30 passed (record 17 of 17) |
 
-1.1 is not signed off as a whole. Open rows, with their figures:
+Open rows, with their figures:
 
 | Row | Figure | Bar |
 |---|---|---|
-| clock_skew (own check, signoff/pending) | 82.4 ps at SS (F13) | 80 ps |
-| correlation (own check, signoff/pending) | 192 of 200 endpoints within 25 ps, 57.0% of nets within 10% (F13) | 200 and 95% |
+| correlation (own check, signoff/pending) | 189 of 200 endpoints within 25 ps, 57.0% of nets within 10% (F15; best so far 195 of 200 in F10 and 57.0%) | 200 and 95% |
 
-Release 1.0 is commit 82f9c3e, made from F10's layout (runs/release.rst):
-SIGNOFF PASS on a clean build (F10), the release bars on its build (R1)
-and a clean rebuild of the commit with the recorded figures (F11).
+Release 1.1 is commit cfa7f57, made from F13's layout, whose clock spread
+within clk (82.4 ps at SS) missed its target. Release 1.0 is commit
+82f9c3e, made from F10's layout: SIGNOFF PASS on a clean build (F10), the
+release bars on its build (R1) and a clean rebuild of the commit with the
+recorded figures (F11).
 
 The command that rebuilds any commit from a clean checkout is `make
 signoff` (`SIGNOFF_ARGS=--record` writes runs/signoff.csv anew instead of
@@ -175,10 +168,10 @@ simulation on the placed netlist, and ends on one count line.
 Stages: `make tech synth floorplan place cts grt route eco final` (each
 stage reruns only when the content of its inputs changes). `make signoff`
 builds the hand-off views and runs the whole sign-off and our own checks on
-the final layout (F13 on 8 threads: 3 h 21 min over the stages, 2 h 18 min
-of it in detailed routing at 22.3 GB, then about 26 min of sign-off and
-about 20 min of our own checks; F10 took 2 h 14 min
-over the stages). Other targets:
+the final layout (F15 on 8 threads: 2 h 35 min over the stages, 1 h 47 min
+of it in detailed routing at 23.2 GB, then 21 min of sign-off and
+29 min of our own checks; F13 took 3 h 21 min over the stages with a CI
+run beside it). Other targets:
 `make views` and `make update-views` (hand-off views, copied into views/ by
 the second), `make check-views`, `make rc-fit` (regenerates
 flow/layer_rc.tcl from an extraction of the routed database), `make
@@ -203,6 +196,6 @@ committed.
 | constraints/ | SDC by mode (func, shift) and for the timing views |
 | flow/ | ORFS configuration and our Tcl hooks: technology set-up, cell lists, floorplan, power grid, scan, clock tree, ECO |
 | scripts/ | our own checks, reports and CI |
-| signoff/ | the sign-off configuration, the locked limits and the misses of our own checks (pending) |
+| signoff/ | the sign-off configuration, the locked limits and the listed misses of our own checks (pending) |
 | doc/ | specification, plan, review, integration, flow and verification notes |
 | runs/ | run table, run records and the layout picture |
