@@ -185,7 +185,7 @@ route: grt cts-slew
 	$(call stage,route,$(ROUTE_INPUTS), $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # FINAL VIEWS AND GDS
-FINAL_INPUTS = $(RESULTS)/5_route.odb flow/config.mk flow/route.mk
+FINAL_INPUTS = $(RESULTS)/5_route.odb flow/config.mk flow/route.mk flow/final_report.tcl $(TECH_DIR)/cut_rc.tcl
 
 final: eco
 	$(call stage,final,$(FINAL_INPUTS), $(ORFS) do-finish do-gds)

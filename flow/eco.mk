@@ -6,13 +6,17 @@
 # starts again from the router's database, never from an earlier ECO.
 ECO_SCRIPTS = flow/eco.tcl flow/eco_apply.tcl flow/eco_extract.tcl flow/eco_timing.tcl flow/check_wires.tcl
 ECO_CELLS = $(wildcard flow/cells/*.txt)
-ECO_INPUTS = $(RESULTS)/5_3_fillcell.odb $(REPORTS)/5_route_drc.rpt flow/config.mk flow/eco.mk $(ECO_SCRIPTS) $(ECO_CELLS) constraints
+ECO_INPUTS = $(RESULTS)/5_3_fillcell.odb $(REPORTS)/5_route_drc.rpt flow/config.mk flow/eco.mk $(ECO_SCRIPTS) $(ECO_CELLS) constraints \
+	$(TECH_DIR)/cut_rc.tcl
 
 # Setup is repaired to zero slack by Vt swaps alone (flow/eco.tcl). The
-# SRAM spread of 66 ps leaves 14 ps of the 80 ps target for the difference
-# between this extraction and sign-off's.
+# ECO's extraction takes sign-off's rules and cut resistances, so the SRAM
+# spread of 75 ps leaves 5 ps of the 80 ps target for the rest of the
+# difference between the two timings (0.3 ps on F13's layout). Every clock
+# buffer that the ECO slows is one that the global-route estimate does not
+# see, so it slows no more than the target needs.
 ECO_SETTINGS = NUM_CORES=8 ECO_SDC=$(CURDIR)/constraints/func.sdc ECO_SETUP_MARGIN=0 ECO_HOLD_SETUP_ROOM=30 \
-	ECO_SRAM_SPREAD=66 ECO_SRAM_HOLD=5
+	ECO_SRAM_SPREAD=75 ECO_SRAM_HOLD=5
 
 # ORFS's run target starts openroad without the time wrapper of its stages,
 # so we hand it an OPENROAD_CMD behind TIME_CMD. Each ECO log then ends on

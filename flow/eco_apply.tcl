@@ -59,7 +59,9 @@ write_db $eco_db
 
 # EXTRACTION AFTER THE ECO
 # The database is written before extract_parasitics drops the router's
-# patches.
+# patches. The kit's cut resistances replace the fitted ones, as before the
+# ECO.
+source $::env(PLATFORM_DIR)/cut_rc.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_4_eco.spef

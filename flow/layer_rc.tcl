@@ -2,14 +2,17 @@
 # Units are those of the Liberty: kohm and fF per um.
 # Fitted on the global-route lengths and vias of signal nets over 20 um.
 set_layer_rc -layer M1 -resistance 7.04175E-02 -capacitance 1.00000E-10
-set_layer_rc -layer M2 -resistance 3.12078E-02 -capacitance 1.61320E-01
-set_layer_rc -layer M3 -resistance 3.89027E-02 -capacitance 1.68144E-01
-set_layer_rc -layer M4 -resistance 1.95011E-02 -capacitance 1.82890E-01
-set_layer_rc -layer M5 -resistance 1.63804E-02 -capacitance 1.70821E-01
-set_layer_rc -layer M6 -resistance 9.80310E-03 -capacitance 1.68024E-01
-set_layer_rc -layer M7 -resistance 1.25311E-02 -capacitance 1.47030E-01
-set_layer_rc -via V1 -resistance 2.46110E-02
-set_layer_rc -via V2 -resistance 3.13819E-02
-set_layer_rc -via V3 -resistance 3.76574E-02
-set_wire_rc -signal -resistance 4.06344E-02 -capacitance 1.74149E-01
-set_wire_rc -clock -resistance 4.33501E-02 -capacitance 1.66415E-01
+set_layer_rc -layer M2 -resistance 3.09902E-02 -capacitance 1.56240E-01
+set_layer_rc -layer M3 -resistance 3.74694E-02 -capacitance 1.73272E-01
+set_layer_rc -layer M4 -resistance 1.88900E-02 -capacitance 1.86890E-01
+set_layer_rc -layer M5 -resistance 1.82050E-02 -capacitance 1.71314E-01
+set_layer_rc -layer M6 -resistance 1.10670E-02 -capacitance 1.70973E-01
+set_layer_rc -layer M7 -resistance 1.16142E-02 -capacitance 1.62510E-01
+set_layer_rc -via V1 -resistance 2.10457E-02
+set_layer_rc -via V2 -resistance 1.96495E-02
+set_layer_rc -via V3 -resistance 2.62660E-02
+set_layer_rc -via V4 -resistance 1.93561E-03
+set_layer_rc -via V5 -resistance 1.11011E-03
+set_layer_rc -via V6 -resistance 1.86904E-02
+set_wire_rc -signal -resistance 3.55975E-02 -capacitance 1.75518E-01
+set_wire_rc -clock -resistance 3.94045E-02 -capacitance 1.64088E-01

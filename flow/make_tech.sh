@@ -58,4 +58,17 @@ test -f "$layer_rc" || { echo "make_tech: $layer_rc is missing" >&2; exit 1; }
   echo "set_wire_rc -clock -layer M5"
 } > "$out/setRC.tcl"
 
+# CUT RESISTANCE FOR EXTRACTION
+# set_layer_rc -via writes its value into the technology's cut layer, and
+# the database keeps it. The fitted via values above count the estimate's
+# vias, of which the router lays two to three times as many, so an
+# extraction with them overstates the routed resistance. Every extraction in
+# the flow first takes the kit's cut values, as sign-off's extraction does.
+# set_layer_rc scales by the Liberty's units, which a session that reads no
+# Liberty lacks, so the values go to the database directly, in ohms.
+awk '$1 == "set_layer_rc" && $2 == "-via" && $4 == "-resistance" {
+       printf "[[ord::get_db_tech] findLayer %s] setResistance %.4g\n", $3, $5 * 1000; found++ }
+     END { exit found ? 0 : 1 }' "$kit/setRC.tcl" > "$out/cut_rc.tcl" \
+  || { echo "make_tech: no via resistance in $kit/setRC.tcl" >&2; exit 1; }
+
 echo "make_tech: wrote $out"

@@ -77,6 +77,9 @@ puts "extract_rc: $walked routed nets written to $out_dir/net_layers.tsv"
 
 # EXTRACTION
 # OpenRCX leaves its capacitance summary in the working folder.
+# The kit's cut resistances replace the fitted ones that the database
+# carries, as in sign-off's extraction (flow/make_tech.sh).
+source [file normalize $::env(CUT_RC)]
 cd $out_dir
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rules

@@ -13,9 +13,9 @@ RC_LIBS      = $(foreach vt,LVT RVT SLVT,$(addprefix $(TECH_DIR)/lib/NLDM/asap7s
 .PHONY: rc-fit rc-split check-rc check-rc-bad drive-rule
 
 # EXTRACTION AND ROUTED LENGTHS
-$(RC_DIR)/extracted.spef $(RC_DIR)/net_layers.tsv &: $(RC_ROUTED_DB) scripts/extract_rc.tcl
+$(RC_DIR)/extracted.spef $(RC_DIR)/net_layers.tsv &: $(RC_ROUTED_DB) scripts/extract_rc.tcl $(TECH_DIR)/cut_rc.tcl
 	mkdir -p $(RC_DIR)
-	ROUTED_DB=$< RC_DIR=$(RC_DIR) RCX_RULES=$(TECH_DIR)/rcx_patterns.rules \
+	ROUTED_DB=$< RC_DIR=$(RC_DIR) RCX_RULES=$(TECH_DIR)/rcx_patterns.rules CUT_RC=$(TECH_DIR)/cut_rc.tcl \
 	  openroad -no_splash -threads 2 -exit scripts/extract_rc.tcl > $(RC_DIR)/extract.log 2>&1
 
 # LENGTHS AND VIAS OF THE GLOBAL-ROUTE ESTIMATE
