@@ -77,10 +77,12 @@ fastroute.tcl       signals on M2 to M7, clocks on M4 to M7, 25% of M2 to M7 tak
                     off as layer adjustment, written out in place of the kit's
                     variables
 setRC.tcl           the kit's per-layer and per-via values, overwritten by the fitted
-                    values of flow/layer_rc.tcl (M1 to M7, V1 to V3 and the signal
+                    values of flow/layer_rc.tcl (M1 to M7, V1 to V6 and the signal
                     wire average), resistance on M8 and M9 from the extraction
                     rules, and the clock wire estimated on M5 with the fitted M5
                     values
+cut_rc.tcl          the kit's via resistances in ohms, set on the database's cut
+                    layers before every extraction in the flow
 ==================  ==================================================================
 
 The layer range and the adjustment equal the kit's defaults, but the kit
@@ -88,13 +90,30 @@ sets them with ``?=``, so a design setting could widen them. Ours are fixed,
 and the Pad layer has no tracks, so no stage can route above M7.
 
 The fitted RC does not tighten the kit everywhere. It lowers M2 from
-0.185 to 0.158 fF/um and from 46.2 to 31.4 ohm/um, and the clock estimate
-on M5 has less resistance than the kit's clock average (16.6 against
-51.4 ohm/um) and more capacitance (0.162 against 0.145 fF/um). The clock
+0.185 to 0.156 fF/um and from 46.2 to 31.0 ohm/um, and the clock estimate
+on M5 has less resistance than the kit's clock average (18.2 against
+51.4 ohm/um) and more capacitance (0.171 against 0.145 fF/um). The clock
 wire takes M5 because the tree is routed on M4 to M7, and the fitted clock
 average counts the leaf vias of short clock nets. These values steer
 placement, the tree and the repairs up to global route. The ECO and
 sign-off time the block on its extraction.
+
+``set_layer_rc -via`` writes its value into the technology's cut layer,
+and every database written after it keeps that value. OpenRCX takes the
+via resistance from there. The fitted via values count the estimate's
+vias, of which the router lays two to three times as many, so an
+extraction that kept them would overstate the routed resistance; up to
+release 1.2 the ECO's extractions and our own extraction for the fit did
+(V1 to V3 at 24.6, 31.4 and 37.7 ohm). Sign-off sets the kit's values on
+the cut layers before it extracts. cut_rc.tcl does the same, directly on
+the database and in ohms, because ``set_layer_rc`` scales by the Liberty's
+units, which a session without Liberty lacks. flow/eco_extract.tcl,
+flow/eco_apply.tcl, scripts/extract_rc.tcl and the final stage's
+extraction (flow/final_report.tcl, as ``PRE_FINAL_REPORT_TCL``) source it
+first. On F15's routed database our extraction then gives each net the
+resistance of sign-off's (net6369: 4,786 ohm in both, 6,676 ohm before),
+and on the same database (run E4) the ECO read the setup slack at SS and
+the hold slack at FF that sign-off read: +57.211 and +0.493 ps.
 
 Power analysis needs the resistance of M8 and M9, which the kit leaves out
 (PSM-0021). M8 and M9 carry the power straps (flow/pdn.tcl) and no signal.
@@ -176,18 +195,20 @@ Per-layer RC
 
 ``make rc-fit`` fits flow/layer_rc.tcl, a generated file, to an OpenRCX
 extraction of a routed run, and ``make tech`` writes it into setRC.tcl.
-The committed values were fitted on F2.
+The committed values were fitted on F15's layout (the routed database of
+E4, whose wires are F13's and F15's), with the kit's cut resistances.
 
 #. scripts/extract_rc.tcl walks every routed net of 5_route.odb for its
-   length per layer and its vias per cut layer, and then extracts it with
-   the kit's rcx_patterns.rules into a SPEF (build/rc/block). The walk
-   comes first, because ``extract_parasitics`` drops the router's patches
-   from the database.
+   length per layer and its vias per cut layer, sets the kit's cut
+   resistances (cut_rc.tcl) and then extracts it with the kit's
+   rcx_patterns.rules into a SPEF (build/rc/block). The walk comes first,
+   because ``extract_parasitics`` drops the router's patches from the
+   database.
 #. scripts/grt_layers.tcl reads the lengths per layer and the vias per cut
    layer of the global-route estimate from 5_1_grt.odb.
 #. scripts/fit_rc.py fits capacitance per layer, and resistance per layer
    and per via, on the estimate's own lengths and vias of the signal nets
-   over 20 um (5,072 nets in F2). The signal wire average is fitted on the
+   over 20 um (5,127 nets in F15). The signal wire average is fitted on the
    routed lengths of every signal net. A layer with under 1% of the length
    (and at least 100 um), a cut layer with under 100 vias, or a fit that
    comes out negative keeps the kit's value.
@@ -196,41 +217,64 @@ The committed values were fitted on F2.
 Layer  Routed um   Global      C fitted   C kit      R fitted     R kit
                    route um    fF/um      fF/um      ohm/um       ohm/um
 =====  ==========  ==========  =========  =========  ===========  ===========
-M2     101,954     186,330     0.158      0.185      31.4         46.2
-M3     139,825     132,406     0.177      0.154      38.7         36.3
-M4     101,263     83,567      0.186      0.189      18.8         20.3
-M5     33,814      33,363      0.162      0.172      16.6         19.3
-M6     51,642      50,886      0.168      0.176      10.0         11.9
-M7     2,442       2,413       kit        0.147      kit          12.5
+M2     100,367     183,826     0.156      0.185      31.0         46.2
+M3     137,848     131,010     0.173      0.154      37.5         36.3
+M4     97,662      80,223      0.187      0.189      18.9         20.3
+M5     33,470      33,165      0.171      0.172      18.2         19.3
+M6     48,679      48,177      0.171      0.176      11.1         11.9
+M7     2,794       2,768       0.163      0.147      11.6         12.5
 =====  ==========  ==========  =========  =========  ===========  ===========
 
 =====  ============  ============  ==========  ==========
 Cut    Routed vias   Global        R fitted    R kit
                      route vias    ohm         ohm
 =====  ============  ============  ==========  ==========
-V1     170,493       377,575       19.1        17.2
-V2     365,046       161,010       21.4        17.2
-V3     86,090        26,045        29.6        17.2
+V1     169,641       373,411       21.0        17.2
+V2     359,310       158,658       19.6        17.2
+V3     82,944        24,468        26.3        17.2
+V4     15,219        9,483         1.9         11.8
+V5     5,505         3,711         1.1         11.8
+V6     486           305           18.7        8.2
 =====  ============  ============  ==========  ==========
 
-M1 carries no signal wire, M7 too little for a fit, and V4 to V6 keep the
-kit's values. The nets are limited to those over 20 um because the
-estimate draws each pin to the centre of its gcell (0.57 um) on M2, so
-short nets carry 32% more length than routed, and the excess is on M2.
-Fitted on every net, M2 came out at 0.139 fF/um and long M2 nets read 14%
-light. The resistance is fitted on the estimate's own vias because the
-router lays 2.3 times its V2 and 3.3 times its V3, while the estimate
-counts 1.8 V1 per pin.
+M1 carries no signal wire. The per-via values are fitted together with the
+per-layer ones on the estimate's own counts, so they are the estimate's
+terms and not the cuts' resistance: V4 and V5 come out far below the kit's
+11.8 ohm, which the layers' values take up. On the routed lengths and vias
+the same fit gives the kit's values back (17.5 to 17.7 ohm on V1 to V3,
+12.2 on V4 and V5), since the extraction takes them. The nets are limited
+to those over 20 um because the estimate draws each pin to the centre of
+its gcell (0.57 um) on M2, so short nets carry 32% more length than
+routed, and the excess is on M2. Fitted on every net, M2 came out at
+0.139 fF/um on F2 and long M2 nets read 14% light. The resistance is
+fitted on the estimate's own vias because the router lays 2.3 times its
+V2 and 3.3 times its V3, while the estimate counts 2.2 V1 per routed V1.
+
+The previous values, fitted on F3 with the flow's own via values in the
+extraction, and these were both timed with scripts/correlation.py against
+sign-off's slow-corner extraction of two layouts that share one global
+route (runs/correlation.rst, section Cut resistance). These are figures on
+the layouts that the fit was taken from.
+
+===================================  ===========  ===========  ===========  ========
+Global route against                 F3's fit     F15's fit    F15's fit    Target
+                                     on F15       on F15       on E4
+===================================  ===========  ===========  ===========  ========
+worst 200 endpoints within 25 ps     189          190          194          200
+mean endpoint difference             -3.9 ps      -1.5 ps      -1.2 ps
+nets over 20 um within 10% of C      57.0%        57.2%        57.2%        95%
+===================================  ===========  ===========  ===========  ========
 
 ``make check-rc`` times the global-route database with the per-layer RC
 and the routed database with its extraction, against the two correlation
-targets. Differences are global route minus extracted. All three sets
-below were compared on F2's databases and extraction with
-scripts/correlation.py (runs/correlation.rst). F2's stages read the kit's
-values, and the first fit was taken on every net.
+targets, against sign-off's slow-corner extraction of the final
+database. Differences are global route minus extracted. The three sets
+below were the first fits, compared on F2's databases and our own
+extraction of F2 with scripts/correlation.py (runs/correlation.rst). F2's
+stages read the kit's values, and the first fit was taken on every net.
 
 ===================================  ===============  ===============  ===============  ========
-Figure at global route               Kit values       First fit        Committed fit    Target
+Figure at global route               Kit values       First fit        Fit on F2        Target
 ===================================  ===============  ===============  ===============  ========
 worst 200 endpoints within 25 ps     179              176              183              200
 mean endpoint difference             -10.6 ps         +4.7 ps          -4.1 ps
@@ -264,10 +308,6 @@ demand, tried as a diagnostic, reached 64.2% of the nets and 178
 endpoints. No per-layer table reaches the 95% bar on this layout, and
 both targets stay open (signoff/pending).
 
-Every fit and figure above comes from F2 and is checked on F2 itself. F3
-is the first run whose stages estimate with the committed fit, and
-``make check-rc`` on F3 will be the first check on another layout.
-
 Drive limit
 -----------
 
@@ -293,7 +333,7 @@ the flow may use and the signal wire of flow/layer_rc.tcl:
 
 .. include:: drive_rule.inc
 
-The length limit is the wire limit at the estimate's average 0.174 fF/um,
+The length limit is the wire limit at the estimate's average 0.176 fF/um,
 and the slews are at the wire limit plus 1.5 fF of pins, with a 40 ps
 input. An x1 cell may keep 4.0 fF, about 23 um.
 
@@ -509,22 +549,26 @@ that estimate reads the short SRAM branches later, against the registers,
 than they route. F13's tree stage put every SRAM at most 66 ps before the
 latest register at SS (spread 67.3 ps), and the routed layout read up to
 82.4 ps. So the ECO times every clk sink on the routed parasitics at SS.
-For each SRAM more than 66 ps (``ECO_SRAM_SPREAD``) before the latest
+For each SRAM more than 75 ps (``ECO_SRAM_SPREAD``) before the latest
 register, the clock buffers above its gate are tried one flavour slower
 (SLVT to LVT adds 4 to 7 ps at SS), nearest the gate first. A swap is kept
 only if the SRAM gains, no register ends later than the latest one did,
 setup WNS at SS loses less than 1 ps and hold at every SRAM's inputs at FF
 keeps 5 ps (``ECO_SRAM_HOLD``). The passes end when no SRAM is outside or a
 pass keeps nothing. The clock gate itself stays an ICGx8DC in LVT, because
-the scan flush has a model of that flavour only. The 14 ps left of the
-80 ps target cover the difference between the flow's extraction and
-sign-off's, which read F13's spread at 82.8 and 82.4 ps.
+the scan flush has a model of that flavour only. The ECO's extraction is
+sign-off's (see Technology set-up), so the 5 ps left of the 80 ps target
+cover only what differs between the two timings, which read F13's spread
+at 82.8 and 82.4 ps even before the cut resistances were aligned. Each
+buffer that the step slows moves clocks that the global-route estimate
+does not see, so it slows no more than the target needs.
 
-On F13's routed database (E3) the step slowed 13 buffers from SLVT to
-LVT in three passes, seven of them at the first level above a gate.
-``make clock-skew`` on sign-off's parasitics then read 66.7 ps at SS and
-52.5 ps at FF, setup at SS rose from +56.5 to +57.2 ps, and the worst
-SRAM input hold at FF fell from 18.1 to 15.2 ps.
+On F13's routed database, with the cut resistances aligned (E4), the
+step slowed 4 buffers from SLVT to LVT and took the SRAMs from 82.4 to
+73.0 ps before the latest register at SS. Setup at SS went from +56.5 to
++57.2 ps, hold at FF stayed at +0.5 ps with no hold swap, and the 3 slew
+misses took one swap. Sign-off's timing of the result read the same
+setup and hold slack.
 
 On F3's routed database (E1, runs/cts_round4.rst) the ECO swapped ten
 cells and took setup from -26.8 to +6.8 ps, hold at FF from -6.6 to

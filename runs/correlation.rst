@@ -237,3 +237,75 @@ in the closure flow that cost little timing. Placement repair limits fanout
 to 24, which splits nets such as ``_03694_`` and ``net4135``, and the tree
 keeps the spaced rule on its trunk only. Both are in run F4. The per-layer
 RC that F4 uses is still the one fitted on F2; it was not refitted on F3.
+
+Cut resistance (F15, E4)
+------------------------
+
+Release 1.2's layout (F15, whose global route and wires are F13's) read
+189 of 200 endpoints and 57.0% of nets, against 192 and 57.0% for F13.
+The figures here were taken with scripts/correlation.py's two sessions,
+the global route of F15 against sign-off's slow-corner extraction of a
+final database, and with ``report_checks -format json`` on the 200 worst
+endpoints of each side for the split.
+
+Of F15's 11 misses, 10 read 25 to 30 ps pessimistic at global route:
+``u_sweep.cross_term[6][12]`` to ``[14]``, the despreader's
+``write_data[1]`` in chains 0, 2 and 3, and
+``chain[0].u_group_sum.alt_partial_q[13]``. They are paths of 17 to 21
+stages whose data part reads 21 to 28 ps slow, about 1.3 ps a stage, from
+short nets that the estimate reads 10 to 40% heavy (``_49947_``: 0.66 fF
+at global route, 0.47 fF extracted), as the pin stubs above predict. The
+eleventh, ``chain[1].u_despreader.write_data[0][109]``, reads 33 ps
+optimistic, from three long nets that extract heavier than estimated:
+net6369 (wire delay 29.6 ps at global route and 41.5 ps extracted, slew
+106 and 136 ps), ``_17882_`` (9.2 and 12.4 fF) and ``_17906_``, which an
+AND3x1 drives (10.0 and 13.0 fF). Over the 200 endpoints, the clock part
+(launch less capture error) has a mean of +1.8 ps and a spread of 7.7 ps,
+the data part +4.6 and 13.6 ps. Without the clock part 193 would be inside
+25 ps, without the data part 190.
+
+Two causes came out that are not in the estimate's form:
+
+* F15's ECO slowed 13 clock buffers, some of them at the third and fourth
+  level of the tree (``clkbuf_4_5__f_clk``, ``clkbuf_3_2_1_clk``), so the
+  registers under them are clocked later than the global route sees. The
+  three endpoints between F13 and F15 are that.
+* The per-layer RC writes its via values into the database's cut layers
+  (doc/flow.rst, Technology set-up), so the ECO's extractions and our own
+  extraction for the fit took V1 to V3 at 24.6, 31.4 and 37.7 ohm, while
+  sign-off takes 17.2 ohm. On F15's routed database the ECO read setup at
+  +26.9 ps before its swaps where sign-off's extraction gives +56.5 ps,
+  hold at FF at -4.6 ps where it gives +0.5 ps, and 13 slew misses where
+  it gives 3. Its two hold swaps were for misses that sign-off does not
+  see, and the RC was fitted to an extraction that is not the one the
+  target is measured on.
+
+The flow now sets the kit's cut resistances before each of its
+extractions, the RC was fitted again (``make rc-fit``) on that extraction
+of F15's routed database, and the ECO's SRAM spread limit went from 66 to
+75 ps, since the 14 ps that it kept for the difference between the two
+extractions measured 0.3 ps. E4 is the ECO of that commit (4b9a1c7) on
+F13's routed database: 4 clock buffers slowed in place of 13, SRAMs 73.0
+ps before the latest register, no hold swap; sign-off's timing of it read
++57.211 ps setup and +0.493 ps hold, the ECO's own figures.
+
+Timed against these extractions (global route minus extracted):
+
+======================  ==================  ==================  ==================
+Global route            F15 (13 swaps)      F13 (no swap)       E4 (4 swaps)
+======================  ==================  ==================  ==================
+F3's fit, in F15        189, 57.0%          192, 57.0%          193, 57.0%
+F15's fit, committed    190, 57.2%          194, 57.2%          194, 57.2%
+======================  ==================  ==================  ==================
+
+Each cell is endpoints within 25 ps of 200 and nets over 20 um within
+10%. F15's fit was taken on this layout, so its column figures are on the
+layout that it was fitted to; the global route is F15's, made with F3's
+fit, so the new fit has not steered these stages. Two variants of the fit
+were timed as diagnostics and not kept: on nets over 10 um (196 of 200 on
+F13, 197 on E4, 190 on F15) and on every net (193, 195 and 190, with
+56.0% of nets). Both are within the spread that a re-route gives (two
+endpoints, see Attempts) and were chosen after seeing these layouts, so
+the committed fit keeps attempt 1's choice of nets.
+
+The new layout from commit 4b9a1c7 is run F16 (runs/README.rst).
