@@ -335,7 +335,9 @@ Clock tree
   registers within 15 ps of their median at the tree stage, every SRAM no
   earlier than the latest register less 66 ps, and 14 ps left for routing,
   which widened the spread by 12 ps between the tree and the extraction in
-  run F3. Hold cells take what the SRAM offset no longer gives, and the
+  run F3 and by 15 ps in F13. On the routed layout, the ECO slows the
+  clock buffers above any SRAM that is still more than 75 ps ahead of the
+  latest register (doc/flow.rst, ECO after detailed route). Hold cells take what the SRAM offset no longer gives, and the
   flow repairs the SRAM inputs to 15 ps more hold than the rest, the loss
   that F3 measured on them between global route and extraction.
 * No move of the trim may leave a clock pin over 50 ps of slew at the tree
