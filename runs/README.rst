@@ -147,13 +147,21 @@ R3     517f28b on      sign-off   +57.2      0           +5.3 ps   (F13's       
 F15    517f28b (1.2,   sign-off   +57.2      0           +5.3 ps   0 at global     0      9,269 (55,719 cells)
        clean           (PASS)     (ext.)     (ext.)      (ext.)    route
        checkout)
+E4     4b9a1c7's ECO   ECO,       +57.2      0           +0.5 ps   (F13's          not    not read
+       on a copy of    sign-off   (ext.)     (ext.)      (ext.)    layout)         run
+       F15's build     timing
+F17    4b9a1c7 with    detailed   +62.8      0           not read  0 at global     not    56,144 cells (no taps)
+       the tree's      route,     (global                          route           read
+       SRAM limit at   stopped    route)
+       56 ps (clean
+       checkout)
 =====  ==============  =========  =========  ==========  ========  ==============  =====  =========================
 
 Records: placement.rst (P1 to P3), cts_stock.rst (C0), cts_trunk.rst (C1 to
 C3; C1 and C3 stopped on the hold buffer limit and are in the record
 only), cts_round2.rst (C4 to C8; C5 to C7 are in the record only),
 route.rst (F1 to F5b, F7 to F10), release.rst (R1, F11, F13, R2, E2, F14, E3, R3, F15), drive.rst (F12, D1 to D4), stations.rst (C1, S14), cts_round3.rst (T1, T2, C5,
-C7), correlation.rst (attempts on F2's extraction and the split of F3),
+C7), correlation.rst (attempts on F2's extraction, the split of F3, E4, F16 and F17),
 cts_round4.rst (E1, G1 to G7, P4), clock_slew.rst (G8 to G13, S1 to S3, F6, F7's tree).
 
 The layout pictures placed.png (F8, whose placement is F7's) and

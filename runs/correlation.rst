@@ -309,3 +309,15 @@ endpoints, see Attempts) and were chosen after seeing these layouts, so
 the committed fit keeps attempt 1's choice of nets.
 
 The new layout from commit 4b9a1c7 is run F16 (runs/README.rst).
+
+F17 was a clean checkout of 4b9a1c7 with one change more, the tree
+stage's SRAM limit (``CTS_SKEW_LIMIT``) at 56 ps in place of 66 ps, to
+leave the 15 ps that F13's SRAM branches gained between the stage and the
+extraction. It ran beside F16 at 8 threads. Its tree stage left all 16
+SRAMs outside their window (F16: 8 of 16): 14 met the higher floor at SS,
+but the SRAMs of chain 2 and chain 3's ``u_ram_p0_h0`` ended 0.6 to 3.9 ps
+ahead of their channel at FF against the 20 ps target, so their inputs
+would need hold cells in place of the clock offset. It was stopped at 80%
+of the first detailed-routing pass, because each of the two detailed
+routes held 20 GB, F15's route peaked at 23.8 GB, and the machine has
+47 GB. The change is not in the tree.
