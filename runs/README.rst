@@ -150,6 +150,9 @@ F15    517f28b (1.2,   sign-off   +57.2      0           +5.3 ps   0 at global  
 E4     4b9a1c7's ECO   ECO,       +57.2      0           +0.5 ps   (F13's          not    not read
        on a copy of    sign-off   (ext.)     (ext.)      (ext.)    layout)         run
        F15's build     timing
+F16    4b9a1c7         sign-off   +60.3      0           +0.4 ps   0 at global     0      9,281 (55,764 cells)
+       (clean          (FAIL:     (ext.)     (ext.)      (ext.)    route
+       checkout)       rebuilt)
 F17    4b9a1c7 with    detailed   +62.8      0           not read  0 at global     not    56,144 cells (no taps)
        the tree's      route,     (global                          route           read
        SRAM limit at   stopped    route)
@@ -165,7 +168,7 @@ C7), correlation.rst (attempts on F2's extraction, the split of F3, E4, F16 and 
 cts_round4.rst (E1, G1 to G7, P4), clock_slew.rst (G8 to G13, S1 to S3, F6, F7's tree).
 
 The layout pictures placed.png (F8, whose placement is F7's) and
-routed.png (F13, whose placement and wires F15 keeps), fill cells left out, are drawn from the databases by scripts/layout_boxes.tcl and
+routed.png (F16), fill cells left out, are drawn from the databases by scripts/layout_boxes.tcl and
 scripts/layout_picture.py (cells coloured by unit, where the flattened
 netlist keeps the unit in the name; SRAMs black, taps light grey, unnamed
 cells mid grey). routed_wires.png is the final report's routing image of

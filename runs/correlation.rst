@@ -308,7 +308,34 @@ F13, 197 on E4, 190 on F15) and on every net (193, 195 and 190, with
 endpoints, see Attempts) and were chosen after seeing these layouts, so
 the committed fit keeps attempt 1's choice of nets.
 
-The new layout from commit 4b9a1c7 is run F16 (runs/README.rst).
+F16 (fifth attempt)
+~~~~~~~~~~~~~~~~~~~
+
+F16 is ``make signoff SIGNOFF_ARGS=--record`` from an empty build folder
+on a clean checkout of 4b9a1c7, so every stage from placement on is
+steered by the new fit. The ECO found setup at +60.3 ps and hold at FF at
+-1.3 ps, slowed 2 SRAM clock buffers (spread 78.6 to 72.4 ps at SS) and
+swapped 5 cells for hold and slew; sign-off read +60.338 ps and
++0.395 ps, the ECO's figures. ``make check-rc``::
+
+    correlation: endpoint slack within 25 ps: 195 of 200, mean difference -2.7 ps (global route minus extracted), largest -30.8 ps at chain[3].u_group_sum.alt_partial_q[13]$_DFFE_PP_/D
+      chain[3].u_group_sum.alt_partial_q[13]$_DFFE_PP_/D: global route 85.8 ps, extracted 116.6 ps
+      chain[3].u_group_sum.alt_partial_q[11]$_DFFE_PP_/D: global route 91.9 ps, extracted 119.4 ps
+      u_decoder.failed$_DFFE_PP_/D: global route 85.3 ps, extracted 112.6 ps
+      u_sweep.ring_low[19]$_DFF_P_/D: global route 87.4 ps, extracted 113.9 ps
+      chain[3].u_group_sum.alt_partial_q[12]$_DFFE_PP_/D: global route 92.4 ps, extracted 118.2 ps
+    correlation: net capacitance within 10%: 3257 of 5879 (55.4%), global route over extracted median 1.014, 5th to 95th percentile 0.826 to 1.385
+
+195 of 200 endpoints, as in F8 and F10, and 55.4% of nets (F15: 189 and
+57.0%). All five misses read 26 to 31 ps pessimistic at global route, the
+kind of miss that F15's long paths of short nets gave; none reads
+optimistic. This was not split into clock and data parts. The net figure
+fell by 1.6 points against F15 while the fit on F15 had raised it by
+0.2, so the new layout's nets differ from those the fit was taken on by
+more than the fit moved them. F16 is the first layout on which the
+committed fit is checked without having been fitted on it. Both targets
+stay missed (signoff/pending).
+
 
 F17 was a clean checkout of 4b9a1c7 with one change more, the tree
 stage's SRAM limit (``CTS_SKEW_LIMIT``) at 56 ps in place of 66 ps, to
