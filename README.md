@@ -152,6 +152,10 @@ The layout after it, F16, is not released yet:
 |---|---|---|
 | F16 | clean checkout of 4b9a1c7, empty build folder, `make signoff SIGNOFF_ARGS=--record` on 8 threads (3 h 27 min over the stages, F17 beside it until detailed routing) | SIGNOFF FAIL, 28 passed, failed: rebuilt (views/ held F15's); own checks: 22 passed with the -bad runs, correlation open; `make signoff` exited 2 on the sign-off verdict (4 h 29 min in all) |
 
+On F16's build, with its checkout moved to 8b0054c (which holds F16's
+views), `signoff run signoff/sounder.toml --only rebuilt` passed 4 of 4.
+That is not the clean build of the commit that a release needs.
+
 Open rows, with their figures:
 
 | Row | Figure | Bar |
