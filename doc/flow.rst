@@ -195,8 +195,8 @@ Per-layer RC
 
 ``make rc-fit`` fits flow/layer_rc.tcl, a generated file, to an OpenRCX
 extraction of a routed run, and ``make tech`` writes it into setRC.tcl.
-The committed values were fitted on F15's layout (the routed database of
-E4, whose wires are F13's and F15's), with the kit's cut resistances.
+The committed values were fitted on F15's routed database (whose wires
+are F13's), with the kit's cut resistances.
 
 #. scripts/extract_rc.tcl walks every routed net of 5_route.odb for its
    length per layer and its vias per cut layer, sets the kit's cut
